@@ -391,9 +391,10 @@ clears when the core reports that it applied the committed generation.
 
 Counters and the ``APPLIED`` bit and applied generation in ``STATUS`` reach
 the register domain by periodic status transfers, so they lag the core by at
-most 150 ns while both clocks run. A counter that is cleared in the same
-cycle as a transfer adds up holds only the events of later transfers. Counts
-are exact while both domains are out of reset.
+most 150 ns while both clocks run. When a clear and the update of a
+status transfer meet in one cycle, the clear wins and the counter holds only
+the events of later transfers. Counts are exact while both domains are out
+of reset.
 
 Timing at the ports
 -------------------
@@ -474,7 +475,7 @@ Outcomes of requests that meet
 South-edge pin order
 --------------------
 
-The output pins lie on the south edge east of the page-buffer row, from west
+The output pins lie on the south edge east of the row of page and offset buffers, from west
 to east in this order, as agreed with the projection unit:
 
 1. For each byte lane k from 0 to 31: ``xs_data[8k]`` to ``xs_data[8k+7]``,

@@ -1,0 +1,169 @@
+Design review of the FSST predicate engine
+==========================================
+
+The plan of the engine was reviewed against the requirements before design
+work, by working concrete cases through it in three readings: ordinary
+operation, limits with errors and mode changes, and the timing, area, power and
+pin budgets. Rows 1 to 14 hold the faults found there. A second reading of the
+fixed plan found rows 15 to 19. The fixes are part of *Specification of the
+FSST predicate engine* and *Interface of the FSST predicate engine*.
+
+The last column names the testbench runs and checks that are to cover each
+case. They are planned and none has run yet, so the column will be confirmed
+once the bench runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - One code and then 20 empty strings. The half was freed when its code
+       was read, and ingest overwrote ends 8 to 20 while ``mf_ready`` was
+       low. A page of empty strings only never freed its half, and an end of
+       5000 hung the engine.
+     - serious
+     - A half is freed only after its last end and last code have been
+       taken. Unused ends hold 0xFFFF. A bad end finishes the page with
+       no-match flags and ``xs_page_end`` and sets ``ERR_END``.
+     - ``empties``, ``bad_input``
+   * - 2
+     - A string whose last code is byte 15 of a 16-byte read was parsed three
+       cycles late, and two bus registers were not counted. Its flag left at
+       cycle 14 (15 with three lanes) against the bound of 13.
+     - serious
+     - Groups are read just in time, every register is counted, alignment and
+       reduce share a stage, and the compare array sits beside the crossbar.
+       The count is 9 cycles with 4 spare.
+     - ``workload`` (``flag_latency_max_cycles``, goal 13), ``escapes``
+       (byte-15 case)
+   * - 3
+     - Changing the pattern took six register writes over 70 to 170 core
+       cycles. A page that began in between used new bytes with the old
+       length and mode, and groups in the compare stages saw the next
+       page's pattern.
+     - serious
+     - Shadow registers and ``COMMIT``. The set crosses in one transfer,
+       travels with the page's first group, and ``STATUS`` shows pending and
+       applied.
+     - ``commit``, ``modes``
+   * - 4
+     - Toggle handshakes made the result depend on the parity of earlier
+       transfers. After two writes a core reset left the core on its reset
+       pattern while the registers showed the programmed one.
+     - serious
+     - Four-phase level handshakes. A core reset clears the core's set,
+       ``register_block`` sends the committed set again, and the core decodes
+       nothing without a set.
+     - ``reset_core``, ``reset_reg``, ``reset_both``
+   * - 5
+     - A stall from the ``mf_`` skid buffer froze the stages while an SRAM
+       read was on the outputs, and four codes were lost. Dropping the chip
+       enable made the macro model drive X.
+     - serious
+     - Nothing below the code fetch stalls. Groups are issued against credits
+       for all beats in flight.
+     - ``stalls``
+   * - 6
+     - A page of 1024 one-code strings needed 320 ingest cycles and decoded in
+       256, so decode averaged 3.2 codes a cycle.
+     - serious
+     - Ingest takes a codes beat in the second cycle of each offsets beat, and
+       the DMA may interleave the segments.
+     - ``workload`` (one-code page, ``codes_per_cycle``)
+   * - 7
+     - The eight page and offset buffers in one row need 146 µm, more than the
+       142 µm west leg, and two rows need 88 µm of the 79 µm lower half.
+     - serious
+     - The row lies along the south edge and runs just past the bend. The
+       floorplan script checks the fit before it places.
+     - floorplan check in CI, first placement run
+   * - 8
+     - A base repaired only to 869.6 ps leaves about 1,100 endpoints with less
+       than 36 ps of slack, more than the ECO can touch once hold repair is
+       counted.
+     - serious
+     - Synthesis, placement and repair run at 833.3 ps, sign-off at
+       869.6 ps, and each stage reports its 833.3 ps figures.
+     - run records of each placement and routing run
+   * - 9
+     - Port-register skew of 42 to 43.5 ps and an IR drop of 2.9% pass the
+       base but fail the ECO, which may not touch the tree or the grid.
+     - serious
+     - The base meets the ECO's figures, 41.7 ps of skew without clock gates
+       on port registers and 2.85% of drop per rail.
+     - port-register skew check, ``ir`` figure of the base sign-off run
+   * - 10
+     - The locked cell figure of 100,000 lets a netlist of 150,000 cells pass,
+       three times the estimate.
+     - serious
+     - None to the lock. The count is an estimate that synthesis settings
+       move by half. ``LANES`` is set nearest 50,000 and the count is
+       reported against it.
+     - first synthesis record, ``size``
+   * - 11
+     - A page with 20% empty strings and three-code strings otherwise decodes
+       3.69 codes a cycle.
+     - minor
+     - None. An empty string takes one window lane so that each string keeps
+       one end mark. The specification states the cost.
+     - ``empties`` (codes per cycle)
+   * - 12
+     - A registered ``mf_ready`` lets a beat be taken twice or overwritten.
+     - minor
+     - ``mf_ready`` and ``xs_ready`` drive only load enables, within what the
+       port budget leaves.
+     - ``stalls``, placed timing of the ready paths
+   * - 13
+     - The kit's fakeram models OR a write into the old word and the 64x28
+       has no model, so a reused half read back two pages ORed.
+     - minor
+     - The SRAM wrappers carry models that overwrite.
+     - ``reload``, ``workload``
+   * - 14
+     - The locked 26.1 ps of setup uncertainty also binds the ECO, where 3%
+       of 833.3 ps is 25.0 ps.
+     - minor
+     - None. The ECO is held 1.1 ps harder than required, which no
+       requirement forbids.
+     - ECO sign-off run (``fsst_engine_eco``)
+   * - 15
+     - A page of empty strings only had no defined end on the ingest port.
+     - serious
+     - Each page carries at least one codes beat, padded if needed. A page
+       closes after ``ing_last`` of both segments, and codes after the last
+       end are padding.
+     - ``empties``
+   * - 16
+     - Codes could wait in the code window. A code, 100 empty strings and a
+       code from the same read left the second code's flag about 34 cycles
+       after its read.
+     - serious
+     - Groups are planned from string ends alone, so each group is read just
+       in time and no code waits.
+     - ``empties``, ``workload``
+   * - 17
+     - A page's remainder and the next page's first group could need two
+       ``xs_`` beats in one cycle.
+     - serious
+     - One cycle without a group follows each page's last group, and the
+       ``xs_`` credits count that group as two beats.
+     - ``workload``
+   * - 18
+     - With the pipeline drained the clock gates were closed, so the
+       synchronous reset could not reach the gated registers.
+     - serious
+     - The synchronized reset is ORed into every functional clock-gate
+       enable.
+     - ``reset_core``, four-state reset simulation
+   * - 19
+     - After a core reset in mid-page the rest of the DMA's transfer was taken
+       as a new page.
+     - serious
+     - A core reset requires the DMA to abort its transfer and restart the
+       column with a complete symbol table.
+     - ``reset_core``
