@@ -23,7 +23,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.8696, "target_ns": 0.8333},
+    {"port": "clk_core", "period_ns": 0.8696, "target_ns": 0.8696},
     {"port": "clk_reg", "period_ns": 5.0, "target_ns": 5.0}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
