@@ -7,7 +7,10 @@ module register_block #(
   input  logic         rst,
   input  logic         reg_req,
   input  logic         reg_we,
+  // Bits 1 and 0 of the byte address are ignored
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0]  reg_addr,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0]  reg_wdata,
   output logic         reg_ack,
   output logic [31:0]  reg_rdata,
@@ -66,9 +69,9 @@ module register_block #(
   logic         err_end;
   logic         err_format;
   logic         err_config;
-  logic [31:0]  pages_count;
-  logic [31:0]  strings_count;
-  logic [31:0]  matches_count;
+  logic [31:0]  page_count;
+  logic [31:0]  string_count;
+  logic [31:0]  match_count;
   logic [31:0]  read_value;
 
   // Decode the access
@@ -211,13 +214,13 @@ module register_block #(
   // Add the status deltas to the counters
   always_ff @(posedge clk) begin
     if (rst | clear_counters) begin
-      pages_count <= '0;
-      strings_count <= '0;
-      matches_count <= '0;
+      page_count <= '0;
+      string_count <= '0;
+      match_count <= '0;
     end else if (status_update) begin
-      pages_count <= pages_count + 32'(status_pages);
-      strings_count <= strings_count + 32'(status_strings);
-      matches_count <= matches_count + 32'(status_matches);
+      page_count <= page_count + 32'(status_pages);
+      string_count <= string_count + 32'(status_strings);
+      match_count <= match_count + 32'(status_matches);
     end
   end
 
@@ -231,9 +234,9 @@ module register_block #(
       WORD_PATTERN2: read_value = shadow_pattern[95:64];
       WORD_PATTERN3: read_value = shadow_pattern[127:96];
       WORD_PATTERN_CONFIG: read_value = {22'd0, shadow_mode, 3'd0, shadow_length};
-      WORD_PAGES: read_value = pages_count;
-      WORD_STRINGS: read_value = strings_count;
-      WORD_MATCHES: read_value = matches_count;
+      WORD_PAGES: read_value = page_count;
+      WORD_STRINGS: read_value = string_count;
+      WORD_MATCHES: read_value = match_count;
       default: read_value = '0;
     endcase
   end
