@@ -39,7 +39,8 @@ asserted together, in any order, and from any state.
 
 While a domain's synchronized reset is asserted, its ports accept and offer
 nothing. ``ing_ready``, ``mf_valid``, ``xs_valid`` and ``reg_ack`` are low.
-A domain leaves reset three to four of its clock edges after its pin rises.
+A domain enters reset within four of its clock edges after its pin falls,
+and leaves it three to four of its clock edges after its pin rises.
 A transfer offered in the first cycle after the pin rises waits, with its
 handshake held, until the domain is out of reset. It is then taken as usual.
 
@@ -224,8 +225,10 @@ Symbol table
 
 A table segment loads codes in order from code 0: its first beat is code 0,
 its next beat code 1, and so on. A table holds up to 255 symbols (codes 0 to
-254). Code 255 is the escape and is never loaded; a 256th beat and any after
-it are dropped with ``ERR_FORMAT``. ``ing_last`` ends the segment. A page may
+254). Code 255 is the escape and is never loaded. A 256th beat and any after
+it are dropped with ``ERR_FORMAT``, and a dropped beat with ``ing_last``
+still ends the table. ``ing_last`` ends the segment, and an offsets or codes
+beat that arrives before it ends the table there. A page may
 use only the codes that the last complete table loaded, and 255. Other codes
 give undefined bytes and flags, while the stream formats stay intact.
 
@@ -248,7 +251,8 @@ page.
 
 A page holds at most 4096 code bytes (256 codes beats) and at most 1024
 strings (128 offsets beats). Beats beyond those limits are taken, dropped and
-set ``ERR_FORMAT``. The page's code length C is 16 times its number of codes
+set ``ERR_FORMAT``, and such a beat with ``ing_last`` still ends its segment.
+A beat of kind 3 never ends a segment. The page's code length C is 16 times its number of codes
 beats. Entries of the last offsets beat after the page's last string hold
 0xFFFF, and the string count S is the number of entries before the first
 0xFFFF. A page whose first entry is 0xFFFF counts as one string with a bad
@@ -438,8 +442,10 @@ A page of U units takes ceil(U / ``LANES``) + 1 cycles. On escape-free pages
 without empty strings this is four codes a cycle less one cycle a page
 (3.996 codes a cycle for full 4096-byte pages). An empty string takes a unit
 of its own, and an escape and its literal take two units for one byte.
-Ingest keeps up with decode whenever a page's strings average at least one
-code and the DMA interleaves offsets and codes beats.
+Ingest keeps up with decode whenever a page's strings average more than one
+code and the DMA interleaves offsets and codes beats. Pages of one-code
+strings sit exactly at that limit, so back-to-back pages of them can lose a
+few cycles at each page change.
 
 Outcomes of requests that meet
 ------------------------------
