@@ -153,7 +153,10 @@ module flag_packer #(
   );
 
   always_ff @(posedge open_clk) begin
-    {open_end, open_count, open_data} <= assembled_beat;
+    if (rst)
+      {open_end, open_count, open_data} <= '0;
+    else
+      {open_end, open_count, open_data} <= assembled_beat;
   end
 
   always_ff @(posedge clk) begin
