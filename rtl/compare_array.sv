@@ -49,7 +49,9 @@ module compare_array #(
   assign anchored = (pack_mode == 2'd0) || (pack_mode == 2'd1);
   assign exact = pack_mode == 2'd1;
 
-  // Compare every lane with every pattern byte
+  // Compare every lane with every pattern byte. Row d tests the byte d lanes
+  // before an alignment's end, and lanes past the group pass every row but
+  // row 0, so an alignment can run past the group and be carried.
   logic [SPAN-1:0] match_next [BYTES];
 
   always_comb begin
@@ -133,7 +135,10 @@ module compare_array #(
     compare_strings <= pack_strings;
   end
 
-  // Align the pattern end at every lane
+  // Align the pattern end at every lane. The carry holds, for each of the
+  // group's first 15 lanes, whether the open string's earlier bytes already
+  // match the start of the alignment ending there. It replaces the last 15
+  // bytes of the string and is ignored in a page's first group.
   logic [SPAN-2:0]  carried_alignment;
   logic [REACH-1:0] alignment;
   logic [BYTES-1:0] hit;
