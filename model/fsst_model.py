@@ -265,7 +265,11 @@ class Ingest:
             if self.loading is None:
                 self.loading = {}
             if len(self.loading) >= TABLE_CODES:
-                raise Unspecified("table beat beyond code 254")
+                self.errors |= ERR_FORMAT
+                if beat.last:
+                    self.table = self.loading
+                    self.loading = None
+                return None
             length = ((beat.data >> 64) & 7) + 1
             self.loading[len(self.loading)] = (beat.data & ((1 << 64) - 1)).to_bytes(8, "little")[:length]
             if beat.last:
@@ -286,16 +290,18 @@ class Ingest:
                 self.errors |= ERR_FORMAT
                 return None
             if len(self.page_offsets) >= 8 * PAGE_OFFSET_BEATS:
-                raise Unspecified("offsets beat beyond the page limit")
-            self.page_offsets += [(beat.data >> (16 * k)) & 0xFFFF for k in range(8)]
+                self.errors |= ERR_FORMAT
+            else:
+                self.page_offsets += [(beat.data >> (16 * k)) & 0xFFFF for k in range(8)]
             self.offsets_done = bool(beat.last)
         else:
             if self.codes_done:
                 self.errors |= ERR_FORMAT
                 return None
             if len(self.page_codes) >= 16 * PAGE_CODE_BEATS:
-                raise Unspecified("codes beat beyond the page limit")
-            self.page_codes += list(beat.data.to_bytes(16, "little"))
+                self.errors |= ERR_FORMAT
+            else:
+                self.page_codes += list(beat.data.to_bytes(16, "little"))
             self.codes_done = bool(beat.last)
 
         if not (self.offsets_done and self.codes_done):

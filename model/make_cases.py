@@ -124,9 +124,10 @@ class CaseFile:
         self.tables[index] = dict(enumerate(symbols))
         return index
 
-    def add_page(self, table_item, ends, codes, tag, order="alternate", extra=None):
+    def add_page(self, table_item, ends, codes, tag, order="alternate", extra=None, beats=None):
         """Add a page; extra is a list of (position, beat) put into its beat list."""
-        beats = model.page_beats(ends, codes, order)
+        if beats is None:
+            beats = model.page_beats(ends, codes, order)
         for position, beat in extra or []:
             beats.insert(position, beat)
         ingest = model.Ingest(self.lanes)
@@ -477,6 +478,36 @@ def mode_strings(rng, encoder, words, pattern, mode):
     return strings
 
 
+def placed_near_misses(rng, encoder, pattern):
+    """Near misses of a pattern in one-byte codes, one wrong byte at each place.
+
+    Each near miss opens a group with up to three filler symbols of every
+    total length, so the wrong byte meets the compare at every lane and row
+    that this symbol table can reach. One-code strings after it fill the last
+    group, so each returned chunk of strings starts a group.
+    """
+    one_byte = {symbol[0]: code for code, symbol in enumerate(encoder.symbols) if len(symbol) == 1}
+    layouts = [[]]
+    for count in (1, 2, 3):
+        for total in range(count, 8 * count + 1):
+            lengths = [1] * count
+            for _ in range(total - count):
+                lengths[rng.choice([k for k in range(count) if lengths[k] < 8])] += 1
+            layouts.append(lengths)
+    chunks = []
+    for lengths in layouts:
+        for wrong in range(len(pattern)):
+            text = bytearray(pattern)
+            text[wrong] = ALPHABET[(ALPHABET.index(text[wrong]) + 7) % len(ALPHABET)]
+            string = [rng.choice(encoder.by_length[length]) for length in lengths]
+            string += [one_byte[byte] for byte in text]
+            chunk = [string]
+            while sum(map(len, chunk)) % 4:
+                chunk.append([rng.choice(list(one_byte.values()))])
+            chunks.append(chunk)
+    return chunks
+
+
 def modes(rng, words, symbols, encoder):
     case = CaseFile("modes")
     patterns = {1: b"k", 7: b"ba.teko", 16: b"zu/mi_ra:0bo-ke."}
@@ -488,6 +519,15 @@ def modes(rng, words, symbols, encoder):
     for index, (pattern_set, _, _) in enumerate(case.sets):
         strings = mode_strings(rng, encoder, words, pattern_set.pattern, pattern_set.mode)
         case.add_page(table, *pack(strings), 10 + index)
+
+    # Near misses at every reachable lane and row, for substring at 7 and 16 bytes
+    for index in (7, 8):
+        chunks = placed_near_misses(rng, encoder, case.sets[index][0].pattern)
+        while chunks:
+            page = []
+            while chunks and sum(map(len, page + chunks[0])) <= 4096 and len(page + chunks[0]) <= 1024:
+                page += chunks.pop(0)
+            case.add_page(table, *pack(page), 10 + index)
     return case
 
 
@@ -613,6 +653,33 @@ def bad_input(rng, words, symbols, encoder):
                   extra=[(len(codes) // 16 + 1, model.Beat(model.KIND_CODES, 1, 0xFFFF_FFFF))])
     case.add_page(table, ends, codes, 8, extra=[(1, model.table_beat(b"zzzz", 1))])
     case.add_page(table, *good, 9)
+
+    # Ends at each place of the last four-end word, for 17 to 20 strings
+    for count in (17, 18, 19, 20):
+        ends, codes = pack([encoder.random_codes(rng, rng.randint(1, 4)) for _ in range(count)])
+        length = 16 * -(-len(codes) // 16)
+        tail = count % 4 or 4
+        for place in range(count - tail - 1, count):
+            bad = list(ends)
+            bad[place] = length + 1
+            case.add_page(table, bad, codes, 10)
+        edge = list(ends)
+        edge[-1] = length
+        case.add_page(table, edge, codes, 10)
+        empty = list(ends)
+        empty[-1] = empty[-2]
+        case.add_page(table, empty, codes, 10)
+
+    # Full pages whose codes segment is still open when a beat arrives right
+    # behind two back-to-back offsets beats
+    ends, codes = pack([encoder.random_codes(rng, 64) for _ in range(64)])
+    offsets = model.offsets_beats(ends)
+    codes_segment = model.codes_beats(codes)
+    over = model.Beat(model.KIND_CODES, 1, int.from_bytes(bytes(encoder.random_codes(rng, 16)), "little"))
+    open_segment = codes_segment[:-1] + [model.Beat(model.KIND_CODES, 0, codes_segment[-1].data)]
+    case.add_page(table, ends, codes, 11, beats=open_segment + offsets[:2] + [over] + offsets[2:])
+    unknown = model.Beat(model.KIND_NONE, 0, int.from_bytes(bytes(encoder.random_codes(rng, 16)), "little"))
+    case.add_page(table, ends, codes, 12, beats=open_segment + offsets[:2] + [unknown, over] + offsets[2:])
     return case
 
 

@@ -180,13 +180,17 @@ module register_block #(
     end
   end
 
+  // Show the applied generation only from reports that may clear PENDING
+  // A report held off above could show the committed generation as applied
+  // while PENDING is still set, so the field waits for the same report.
   always_ff @(posedge clk) begin
     if (rst) begin
       applied <= 1'b0;
       applied_generation <= '0;
     end else if (status_update) begin
       applied <= status_applied;
-      applied_generation <= status_generation;
+      if (status_holdoff == 2'd0)
+        applied_generation <= status_generation;
     end
   end
 

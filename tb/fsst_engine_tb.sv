@@ -793,6 +793,17 @@ module fsst_engine_tb;
     fail($sformatf("committed generation %0d never applied (STATUS %h)", generation, status));
   endtask
 
+  // Poll STATUS while no page runs, so the last commit can't have reached a page
+  task automatic check_pending_held(int polls, logic [7:0] applied_generation, string what);
+    logic [31:0] status;
+    for (int poll = 0; poll < polls; poll++) begin
+      read_status(status);
+      if (!status[0] || status[23:16] != 8'(generation) || status[31:24] != applied_generation)
+        fail($sformatf("%s: STATUS %h with no page since the commit of generation %0d, applied generation %0d",
+                       what, status, generation, applied_generation));
+    end
+  endtask
+
   task automatic apply_set(int set_index);
     logic [31:0] status;
     #200;
@@ -1191,6 +1202,53 @@ module fsst_engine_tb;
     $display("commit: pages after the set was applied");
     send_item(first_item(2));
     wait_idle(5000);
+
+    // Poll STATUS while new sets meet running pages
+    // No register reset and fewer than 255 commits precede this, so a
+    // generation that the core reports can only be that of the committed set.
+    $display("commit: STATUS polled while new sets reach running pages");
+    for (int round = 0; round < 6; round++) begin
+      logic [31:0] status;
+      int contradictions;
+      logic [31:0] first_seen;
+      for (int page = 0; page < 3; page++)
+        send_item(first_item(2) + 3 * (round % 3) + page);
+      wait_core(100 + $urandom_range(300));
+      write_set(round % 4);
+      commit(round % 4);
+      contradictions = 0;
+      for (int poll = 0; poll < 30; poll++) begin
+        read_status(status);
+        if (status[0] && status[31:24] == status[23:16]) begin
+          if (contradictions == 0)
+            first_seen = status;
+          contradictions++;
+        end
+      end
+      if (contradictions != 0)
+        fail($sformatf("commit: PENDING set while STATUS reports the committed generation %0d applied, in %0d of 30 reads (first STATUS %h)",
+                       first_seen[23:16], contradictions, first_seen));
+      wait_idle(40000);
+    end
+    confirm_applied();
+
+    // Wrap the generation back to the one that the core reports
+    $display("commit: 255 commits with no page between them");
+    begin
+      logic [31:0] status;
+      #200;
+      read_status(status);
+      write_set(1);
+      for (int round = 0; round < 255; round++)
+        commit(1);
+      $display("commit: generation %0d after the wrap, core reports %0d", generation, status[31:24]);
+      if (generation != status[31:24])
+        fail($sformatf("commit: generation %0d after 255 commits, expected %0d", generation, status[31:24]));
+      check_pending_held(12, status[31:24], "commit after the wrap");
+    end
+    confirm_applied();
+    send_item(first_item(2) + 1);
+    wait_idle(5000);
     check_counters("commit");
     check_status("commit");
   endtask
@@ -1256,6 +1314,19 @@ module fsst_engine_tb;
     core_reset_pulse(80.0, table_item, page_item);
     mf_ready_mode = READY_ALWAYS;
     wait_idle(10000);
+
+    // Reset with groups in every stage of the code fetch, restart offered in the first cycle after
+    $display("reset_core: reset in mid-page at successive cycles, column restarted at once");
+    for (int step = 0; step < 8; step++) begin
+      int pages_before;
+      pages_before = page_tail;
+      send_item(page_item);
+      wait (page_tail > pages_before);
+      wait_core(24 + step);
+      align_core(0.1 * $urandom_range(9));
+      core_reset_pulse(80.0, table_item, page_item);
+      wait_idle(10000);
+    end
 
     // Reset in each cycle of a configuration transfer
     $display("reset_core: reset in each cycle of a configuration transfer");
@@ -1325,6 +1396,23 @@ module fsst_engine_tb;
     reg_reset_pulse(80.0, 1'b1);
     mf_ready_mode = READY_ALWAYS;
     wait_idle(10000);
+
+    // Commit the generation that the core still reports, at each phase of the status transfers
+    $display("reset_reg: commits that repeat the core's generation after a register reset");
+    for (int step = 0; step < 12; step++) begin
+      logic [31:0] status;
+      reg_reset_pulse(80.0, 1'b0);
+      #(200.0 + 4.1 * step);
+      read_status(status);
+      write_set(step % 2);
+      commit(step % 2);
+      if (step > 0 && status[31:24] != 8'(generation))
+        fail($sformatf("reset_reg: core reports generation %0d before the commit of %0d", status[31:24], generation));
+      check_pending_held(12, status[31:24], "reset_reg, repeated generation");
+      confirm_applied();
+      send_item(first_item(2) + step % 3);
+      wait_idle(10000);
+    end
 
     // Reset during status transfers with traffic running
     $display("reset_reg: resets at random times during traffic");
@@ -1496,6 +1584,16 @@ module fsst_engine_tb;
     clear_errors();
     check_errors(0, "after clearing ERR_END");
 
+    // Send bad, empty and boundary ends at each place of the last word of four ends
+    $display("bad_input: ends at each place of a page's last four-end word");
+    send_tag(10);
+    wait_idle(10000);
+    check_errors(ERR_END, "ends in the last word");
+    send_tag(2);
+    wait_idle(5000);
+    clear_errors();
+    check_errors(0, "after clearing ERR_END");
+
     // Beats that are dropped
     for (int tag = 4; tag <= 8; tag++) begin
       $display("bad_input: dropped beats, case %0d", tag - 3);
@@ -1508,6 +1606,33 @@ module fsst_engine_tb;
       clear_errors();
       check_errors(0, "after clearing ERR_FORMAT");
     end
+
+    // Drop beats right behind two offsets beats while a full codes segment is open
+    for (int tag = 11; tag <= 12; tag++) begin
+      if (tag == 11)
+        $display("bad_input: full page, 257th codes beat behind two offsets beats");
+      else
+        $display("bad_input: full page, beat of kind 3 behind two offsets beats, then a 257th codes beat");
+      send_tag(tag);
+      wait_idle(10000);
+      check_errors(ERR_FORMAT, "beat dropped behind offsets");
+      send_tag(2);
+      wait_idle(5000);
+    end
+
+    // Keep the sticky errors through writes other than CONTROL bit 1
+    $display("bad_input: sticky errors through other writes");
+    #300;
+    reg_write(ADDR_CONTROL, 32'h1);
+    reg_write(12'h040, 32'hFFFF_FFFF);
+    reg_write(ADDR_PATTERN0 + 12, 32'hFFFF_FFFF);
+    reg_expect(ADDR_PATTERN0 + 12, 32'hFFFF_FFFF, "PATTERN3");
+    check_errors(ERR_FORMAT, "after writes that must not clear errors");
+    events_pages = 0;
+    events_strings = 0;
+    events_matches = 0;
+    clear_errors();
+    check_errors(0, "after clearing ERR_FORMAT");
     send_tag(9);
     wait_idle(5000);
     check_counters("bad_input");
