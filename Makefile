@@ -1,0 +1,138 @@
+# FSST predicate engine build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+DESIGN    := fsst_engine
+NUM_CORES ?= 8
+LANES     ?= 4
+BUILD_DIR ?= build/$(DESIGN)
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SDC_FILE  ?= constraints/$(DESIGN).sdc
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD  ?= openroad
+
+BUILD := $(abspath $(BUILD_DIR))
+
+# Cells kept from synthesis
+# DFFHQx4 has no scan twin, and SLVT is left to timing repair, which uses it
+# only on paths that need it. The rest is the platform's own list.
+PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+SYNTH_DONT_USE    := $(PLATFORM_DONT_USE) DFFHQx4* *_ASAP7_75t_SL
+REPAIR_DONT_USE   := $(PLATFORM_DONT_USE) DFFHQx4*
+
+# ORFS runs synthesis only
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(BUILD)/orfs \
+  RESULTS_DIR=$(BUILD) \
+  NUM_CORES=$(NUM_CORES) \
+  LANES=$(LANES) \
+  VERILOG_FILES="$(abspath $(RTL_FILES))" \
+  SDC_FILE=$(abspath $(SDC_FILE)) \
+  DONT_USE_CELLS="$(SYNTH_DONT_USE)"
+
+orfs_variable = $(shell $(ORFS) -s print-$(1) | sed -n 's/^$(1): //p')
+
+# Environment of the project's own stages
+STAGE_ENV = \
+  BUILD_DIR=$(BUILD) \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  LIB_FILES="$(call orfs_variable,LIB_FILES)" \
+  MIN_ROUTING_LAYER=$(call orfs_variable,MIN_ROUTING_LAYER) \
+  MAX_ROUTING_LAYER=$(call orfs_variable,MAX_ROUTING_LAYER) \
+  MIN_CLK_ROUTING_LAYER=$(call orfs_variable,MIN_CLK_ROUTING_LAYER) \
+  SDC_FILE=$(abspath $(SDC_FILE)) \
+  DONT_USE_CELLS="$(REPAIR_DONT_USE)" \
+  NUM_CORES=$(NUM_CORES)
+
+# Arguments: script, log, extra settings
+openroad_stage = $(STAGE_ENV) $(3) $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) \
+  flow/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(2).log
+
+# Run a stage when its inputs change
+# A stage is redone when the hash of its input files and settings differs
+# from the one stored when it last passed, never because of a date. Each
+# stage hashes the stored hash of the stage before it, so a change runs
+# every stage downstream.
+# Arguments: stage, input files, settings, output, command
+define stage
+	@mkdir -p $(BUILD)/logs
+	@hash=$$( { echo "$(3)"; cat $(2); } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(4) ] && [ "$$(cat $(BUILD)/$(1).hash 2>/dev/null)" = "$$hash" ]; then \
+	  echo "$(1): inputs unchanged, $(notdir $(4)) kept"; \
+	else \
+	  echo "$(1): running"; \
+	  rm -f $(BUILD)/$(1).hash; \
+	  start=$$(date +%s); \
+	  $(5) || exit 1; \
+	  test -f $(4) || { echo "$(1): $(notdir $(4)) was not written"; exit 1; }; \
+	  echo $$hash > $(BUILD)/$(1).hash; \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+.PHONY: synth floorplan pdn scan place global-place ci-flow check-floorplan
+
+synth:
+	$(call stage,synth,$(RTL_FILES) $(SDC_FILE) flow/config.mk,$(LANES) $(SYNTH_DONT_USE),$(BUILD)/1_synth.odb,\
+	  rm -f $(BUILD)/1_* && $(ORFS) synth 2>&1 | tee $(BUILD)/logs/synth.log && \
+	  grep -A3 -E "Number of cells|cells$$" $(BUILD)/orfs/reports/asap7/$(DESIGN)/base/synth_stat.txt | head -4)
+
+floorplan: synth
+	$(call stage,floorplan,$(BUILD)/synth.hash flow/floorplan.tcl,,$(BUILD)/2_floorplan.odb,\
+	  $(call openroad_stage,floorplan,floorplan))
+
+pdn: floorplan
+	$(call stage,pdn,$(BUILD)/floorplan.hash flow/pdn.tcl,,$(BUILD)/3_pdn.odb,\
+	  $(call openroad_stage,pdn,pdn))
+
+scan: pdn
+	$(call stage,scan,$(BUILD)/pdn.hash flow/scan_swap.tcl,,$(BUILD)/4_scan.odb,\
+	  $(call openroad_stage,scan_swap,scan))
+
+place: scan
+	$(call stage,place,$(BUILD)/scan.hash flow/place.tcl flow/scan_stitch.tcl $(SDC_FILE),$(REPAIR_DONT_USE),$(BUILD)/5_place.odb,\
+	  $(call openroad_stage,place,place))
+
+# Stop after global placement and the scan chains
+global-place: scan
+	$(call stage,global-place,$(BUILD)/scan.hash flow/place.tcl flow/scan_stitch.tcl $(SDC_FILE),$(REPAIR_DONT_USE),$(BUILD)/5_1_global_place.odb,\
+	  $(call openroad_stage,place,global-place,PLACE_STOP=global))
+
+# Hold the globally placed design to its constraints and floorplan
+# The stage itself stops on an unconstrained endpoint or an unconnected
+# supply pin. A constraint that matches nothing only warns in OpenSTA, so
+# the log is searched for it here.
+ci-flow: global-place
+	@if grep -E "WARNING STA-[0-9]+\].*(not found|matched no)" $(BUILD)/logs/global-place.log; then \
+	  echo "ci-flow: a constraint matches nothing"; exit 1; \
+	fi
+	@$(STAGE_ENV) $(OPENROAD) -no_init -no_splash -exit -python tests/floorplan/check_floorplan.py \
+	  $(BUILD)/5_1_global_place.odb $(BUILD)/2_floorplan.odb flow/config.mk $(BUILD)/scan_chains.txt
+
+check-floorplan: place
+	@$(STAGE_ENV) $(OPENROAD) -no_init -no_splash -exit -python tests/floorplan/check_floorplan.py \
+	  $(BUILD)/5_place.odb $(BUILD)/2_floorplan.odb flow/config.mk $(BUILD)/scan_chains.txt
+
+# Checks of the RTL, the bench and the placed design
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_OUT    := $(BUILD)/../signoff
+
+.PHONY: ci model bench xcheck early
+
+model:
+	python3 model/fsst_model.py
+	python3 model/make_cases.py
+	git diff --exit-code --stat -- tests/cases
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/bench
+
+xcheck:
+	BUILD_DIR=$(BUILD) bash tests/xcheck/run.sh
+
+early: ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_1_global_place.odb -j $(NUM_CORES) --out $(SIGNOFF_OUT)/early
+
+ci: model bench xcheck early
