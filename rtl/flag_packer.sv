@@ -96,7 +96,9 @@ module flag_packer #(
     logic            entry_clk;
     logic [BEAT-1:0] entry;
 
-    assign entry_enable = (queue_push && (queue_tail == 4'(k))) || rst;
+    // Write the tail entry whether or not it is pushed, so the ready input
+    // never reaches a clock gate. The tail is free, so an unpushed write is lost.
+    assign entry_enable = (open_closes && (queue_tail == 4'(k))) || rst;
 
     clock_gate entry_gate (
       .clk         (clk),
