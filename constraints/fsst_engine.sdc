@@ -89,13 +89,14 @@ constrain_interface $reg_clock [expr {0.40 * $reg_period}] {scan_in[8]} {scan_ou
 # Constrain the test controls
 constrain_interface $core_clock [expr {0.40 * $core_period}] {scan_en test_mode} {}
 
-# Bound the test controls into the register domain
-# The flow times scan_en and test_mode against clk_core, whose edges come
-# within a picosecond of clk_reg's edges at these periods. Both are static
-# in the functional mode and reach clk_reg registers only for test, so one
-# register period bounds those paths here.
+# Bound the test controls at the shift period in the flow
+# scan_en and test_mode are held at 0 in the functional mode and change
+# only in shift, where every path is timed at 10 ns. The flow leaves them
+# free so that shift paths get hold repair, and this bound keeps setup
+# repair from working on their 10,000-pin trees at the core period. The
+# sign-off modes do not use it.
 if {$sdc_mode eq "flow"} {
-  set_max_delay $reg_period -from [get_ports {scan_en test_mode}] -to [get_clocks clk_reg]
+  set_max_delay 10000.0 -from [get_ports {scan_en test_mode}]
 }
 
 # Time the reset pins as inputs outside the functional mode
