@@ -1,0 +1,65 @@
+Runs
+====
+
+Each row is one run of the flow on the full design, with the commit whose
+files it used. Setup figures are at the ECO period of 833.3 ps at the slow
+corner, from the flow's own reports. Area is all instances, macros
+included. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - first synthesis, ``LANES`` = 4 and 3
+     - ``1347d94``
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 15,600 / 13,800 (cells)
+   * - first placement
+     - ``6501314`` (RTL of ``85778ec``)
+     - detailed placement
+     - -30.3
+     - -16,415
+     - not reported
+     - 
+     - 
+     - 16,626
+   * - second placement
+     - ``441b6bf``
+     - detailed placement
+     - -400.6
+     - -2,264,409
+     - not reported
+     - 
+     - 
+     - 16,741
+   * - third placement
+     - ``8407dba``
+     - detailed placement
+     - +0.4
+     - 0
+     - not reported
+     - 
+     - 
+     - 16,719
+
+Records
+-------
+
+- ``synthesis-lanes.rst``: cell counts at ``LANES`` = 4 and 3, and why the
+  block stays at four lanes.
+- ``place-scan-enable.rst``: the scan enable's tree at the core period, and
+  the bound that let placement meet 833.3 ps.
+- ``place.png``: the third placement.
