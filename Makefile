@@ -55,10 +55,14 @@ openroad_stage = $(STAGE_ENV) $(3) $(OPENROAD) -no_init -no_splash -exit -thread
 # from the one stored when it last passed, never because of a date. Each
 # stage hashes the stored hash of the stage before it, so a change runs
 # every stage downstream.
+# Stages take a lock on the build folder, so that two runs in one checkout
+# wait for each other, and the later one finds the work done.
 # Arguments: stage, input files, settings, output, command
 define stage
 	@mkdir -p $(BUILD)/logs
-	@hash=$$( { echo "$(3)"; cat $(2); } | sha256sum | cut -d' ' -f1 ); \
+	@exec 9>$(BUILD)/stage.lock; \
+	flock -n 9 || { echo "$(1): waiting for another run in $(BUILD_DIR)"; flock 9; }; \
+	hash=$$( { echo "$(3)"; cat $(2); } | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(4) ] && [ "$$(cat $(BUILD)/$(1).hash 2>/dev/null)" = "$$hash" ]; then \
 	  echo "$(1): inputs unchanged, $(notdir $(4)) kept"; \
 	else \
@@ -72,10 +76,10 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn scan place global-place ci-flow check-floorplan
+.PHONY: synth floorplan pdn scan place global-place ci-flow check-floorplan cts route gds
 
 synth:
-	$(call stage,synth,$(RTL_FILES) $(SDC_FILE) flow/config.mk,$(LANES) $(SYNTH_DONT_USE),$(BUILD)/1_synth.odb,\
+	$(call stage,synth,$(RTL_FILES) flow/config.mk,$(LANES) $(SYNTH_DONT_USE),$(BUILD)/1_synth.odb,\
 	  rm -f $(BUILD)/1_* && $(ORFS) synth 2>&1 | tee $(BUILD)/logs/synth.log && \
 	  grep -A3 -E "Number of cells|cells$$" $(BUILD)/orfs/reports/asap7/$(DESIGN)/base/synth_stat.txt | head -4)
 
@@ -94,6 +98,22 @@ scan: pdn
 place: scan
 	$(call stage,place,$(BUILD)/scan.hash flow/place.tcl flow/scan_stitch.tcl $(SDC_FILE),$(REPAIR_DONT_USE),$(BUILD)/5_place.odb,\
 	  $(call openroad_stage,place,place))
+
+cts: place
+	$(call stage,cts,$(BUILD)/place.hash flow/cts.tcl flow/clock_gates.tcl flow/balance.tcl flow/report.tcl $(SDC_FILE),$(REPAIR_DONT_USE),$(BUILD)/6_cts.odb,\
+	  $(call openroad_stage,cts,cts))
+
+route: cts
+	$(call stage,route,$(BUILD)/cts.hash flow/route.tcl flow/report.tcl $(SDC_FILE),$(REPAIR_DONT_USE),$(BUILD)/7_route.odb,\
+	  $(call openroad_stage,route,route))
+
+# Stream the GDS with the platform's KLayout set-up
+# The ORFS step reads 6_final.def from its results folder, so the routed DEF
+# is handed to it in a folder of its own.
+gds: route
+	$(call stage,gds,$(BUILD)/route.hash,,$(BUILD)/gds/6_1_merged.gds,\
+	  mkdir -p $(BUILD)/gds && cp $(BUILD)/7_route.def $(BUILD)/gds/6_final.def && \
+	  $(ORFS) RESULTS_DIR=$(BUILD)/gds LOG_DIR=$(BUILD)/logs do-klayout do-gds-merged 2>&1 | tee $(BUILD)/logs/gds.log)
 
 # Stop after global placement and the scan chains
 global-place: scan
