@@ -8,9 +8,12 @@ pin budgets. Rows 1 to 14 hold the faults found there. A second reading of the
 fixed plan found rows 15 to 19. The fixes are part of *Specification of the
 FSST predicate engine* and *Interface of the FSST predicate engine*.
 
-The last column names the testbench runs and checks that are to cover each
-case. They are planned and none has run yet, so the column will be confirmed
-once the bench runs.
+The last column names the testbench runs and checks that cover each case.
+Every bench run named there passes in the sign-off bench check (``signoff
+run --only design,bench`` at commit ``441b6bf``). The floorplan check runs
+in CI. The layout checks that some rows name (port-register skew after the
+clock tree, routed timing at both periods and static IR drop) have not run
+yet, so those rows stay open.
 
 .. list-table::
    :header-rows: 1
