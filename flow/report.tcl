@@ -5,8 +5,8 @@
 # base period that the base revision signs off, because the ECO may touch
 # only a few thousand instances.
 proc report_period {label} {
-  set wns [sta::worst_slack_cmd max]
-  set tns [sta::total_negative_slack_cmd max]
+  set wns [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
   set failing [sta::endpoint_violation_count max]
   puts [format "Setup at %-8s WNS %8.1f ps  TNS %10.1f ps  failing endpoints %6d" \
     $label [expr {min($wns, 0.0)}] $tns $failing]
@@ -27,7 +27,7 @@ proc read_constraints {period} {
 proc report_stage {stage} {
   puts "== $stage report"
   report_period 833.3ps
-  set hold [sta::worst_slack_cmd min]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
   set hold_failing [sta::endpoint_violation_count min]
   puts [format "Hold             WNS %8.1f ps  failing endpoints %6d" [expr {min($hold, 0.0)}] $hold_failing]
   report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 1
