@@ -26,7 +26,7 @@ proc snap_near {value grid {origin 0.0}} {
   return [expr {$origin + round(($value - $origin) / $grid) * $grid}]
 }
 
-# Sum the synthesized instance area
+# Find the placement site
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite asap7sc7p5t]
   if {$site ne "NULL"} {
@@ -36,6 +36,7 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 
+# Sum the synthesized instance area
 set cell_area 0.0
 set cell_count 0
 set macro_area 0.0
@@ -63,6 +64,10 @@ set target_utilization 0.48
 set aspect_ratio 1.5
 set notch_width_share 0.4
 set notch_height_share 0.5
+
+# Leave a core margin of 2.16 um, a common multiple of the row height and
+# the M4 pitch, so that macros flush with the core edge have their pins on
+# M4 tracks.
 set core_margin 2.16
 
 set l_area_target [expr {$instance_area / $target_utilization}]

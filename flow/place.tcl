@@ -21,21 +21,23 @@ proc unconstrained_endpoints {} {
   if {[regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> count]} {
     return $count
   }
+  if {[string trim $text] ne ""} {
+    utl::error FLW 42 "Unexpected check_setup report: $text"
+  }
   return 0
 }
 
 # Report setup at one core period
 proc report_period {label} {
-  set wns [expr {min([sta::worst_slack_cmd max], 0.0) * 1e12}]
+  set wns [expr {[sta::worst_slack_cmd max] * 1e12}]
   set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
   set failing [sta::endpoint_violation_count max]
   puts [format "Setup at %-24s WNS %7.1f ps  TNS %9.1f ps  failing endpoints %5d" $label $wns $tns $failing]
 }
 
 # Report both periods, as constrained and in the functional mode
-# The flow's SDC leaves scan_en and test_mode free, so their fanout trees are
-# timed at the core period. The functional figures hold both at 0, as the
-# sign-off mode does.
+# The flow's SDC leaves scan_en and test_mode free. The functional figures
+# hold both at 0, as the functional sign-off mode does.
 proc report_periods {} {
   foreach period {833.3 869.6} {
     set ::env(CORE_PERIOD_PS) $period
@@ -109,11 +111,15 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# Repair setup at the ECO period
+# Repair setup at the ECO period in the functional mode
 # The SDC defaults to 833.3 ps, so this repair already works to the ECO's
-# clock. SLVT is allowed here and nowhere earlier.
+# clock. It holds scan_en and test_mode at 0, as the functional sign-off
+# mode does, so that no effort goes to their fanout trees, which need only
+# meet the shift period. SLVT is allowed here and nowhere earlier.
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp -repair_tns 100
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -repair_tns 100
+unset_case_analysis [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose
 
@@ -126,16 +132,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Report the SLVT share and the utilization of the L
 set cells 0
 set slvt 0
-set cell_area 0.0
 set instance_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   set instance_area [expr {$instance_area + $area}]
-  if {[$master isBlock]} {
-    continue
-  }
-  set cell_area [expr {$cell_area + $area}]
   if {[$master getType] ne "CORE"} {
     continue
   }

@@ -47,7 +47,7 @@ their own.
 Hold
 ----
 
-After setup repair the design failed hold at 3,496 endpoints at the fast
+After setup repair the design failed hold at about 3,500 endpoints at the fast
 corner: 2,606 scan inputs between registers on gated and ungated branches,
 about 550 SRAM data, address and control pins (the fakeram views ask for up
 to 50 ps of hold), and 343 data inputs. A hold margin of 15 ps stopped the
