@@ -139,7 +139,7 @@ check-floorplan: place
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT    := $(BUILD)/../signoff
 
-.PHONY: ci model bench xcheck early
+.PHONY: ci model bench xcheck early port-skew
 
 model:
 	python3 model/fsst_model.py
@@ -156,3 +156,11 @@ early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_1_global_place.odb -j $(NUM_CORES) --out $(SIGNOFF_OUT)/early
 
 ci: model bench xcheck early
+
+# Hold the port registers to the ECO's skew limit at both corners
+port-skew:
+	@for corner in SS FF; do \
+	  $(STAGE_ENV) DATABASE=$(BUILD)/7_route.odb CORNER=$$corner SKEW_LIMIT_PS=41.7 \
+	    $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) tests/clocks/port_skew.tcl \
+	    2>&1 | grep -E "^(PASS|FAIL)|^ {6}|port_skew:" || exit 1; \
+	done
