@@ -76,7 +76,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn scan place global-place ci-flow check-floorplan cts route gds
+.PHONY: synth floorplan pdn scan place global-place ci-flow check-floorplan cts global-route route gds
 
 synth:
 	$(call stage,synth,$(RTL_FILES) flow/config.mk,$(LANES) $(SYNTH_DONT_USE),$(BUILD)/1_synth.odb,\
@@ -103,9 +103,13 @@ cts: place
 	$(call stage,cts,$(BUILD)/place.hash flow/cts.tcl flow/clock_gates.tcl flow/balance.tcl flow/report.tcl $(SDC_FILE),$(REPAIR_DONT_USE),$(BUILD)/6_cts.odb,\
 	  $(call openroad_stage,cts,cts))
 
-route: cts
-	$(call stage,route,$(BUILD)/cts.hash flow/route.tcl flow/report.tcl $(SDC_FILE),$(REPAIR_DONT_USE),$(BUILD)/7_route.odb,\
-	  $(call openroad_stage,route,route))
+global-route: cts
+	$(call stage,global-route,$(BUILD)/cts.hash flow/global_route.tcl flow/report.tcl $(SDC_FILE),$(REPAIR_DONT_USE),$(BUILD)/7_1_global_route.odb,\
+	  $(call openroad_stage,global_route,global-route))
+
+route: global-route
+	$(call stage,route,$(BUILD)/global-route.hash flow/detail_route.tcl flow/report.tcl,,$(BUILD)/7_route.odb,\
+	  $(call openroad_stage,detail_route,route))
 
 # Stream the GDS with the platform's KLayout set-up
 # The ORFS step reads 6_final.def from its results folder, so the routed DEF
@@ -164,3 +168,9 @@ port-skew:
 	    $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) tests/clocks/port_skew.tcl \
 	    2>&1 | grep -E "^(PASS|FAIL)|^ {6}|port_skew:" || exit 1; \
 	done
+
+# Shift a pattern through every scan chain of the placed netlist
+.PHONY: scan-sim
+
+scan-sim: place
+	BUILD_DIR=$(BUILD) bash tests/scan/run.sh $(BUILD)/5_place.odb $(BUILD)/scan_chains.txt

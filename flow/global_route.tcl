@@ -1,4 +1,4 @@
-# Routing
+# Global routing
 
 define_corners slow fast
 foreach lib $::env(LIB_FILES) {
@@ -14,7 +14,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] report.tcl]
 
 set block [ord::get_db_block]
-set stop [expr {[info exists ::env(ROUTE_STOP)] ? $::env(ROUTE_STOP) : ""}]
 
 # Route signals on M2 to M7 and the clock on M4 to M7
 # M1 carries the rails, and M8 and M9 only the power mesh.
@@ -38,38 +37,3 @@ global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/7_conges
 estimate_parasitics -global_routing
 report_stage global_route_repaired
 write_db $::env(BUILD_DIR)/7_1_global_route.odb
-
-if {$stop eq "global"} {
-  exit
-}
-
-# Route in detail
-set_thread_count $::env(NUM_CORES)
-detailed_route \
-  -output_drc $::env(BUILD_DIR)/7_route_drc.rpt \
-  -output_maze $::env(BUILD_DIR)/7_route_maze.log \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -droute_end_iter 64 \
-  -verbose 1
-
-# Fill the rows
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-global_connect
-check_placement -verbose
-
-# Save the routed design
-# Extraction drops the router's patches, so the database and DEF are
-# written first.
-write_db $::env(BUILD_DIR)/7_route.odb
-write_def $::env(BUILD_DIR)/7_route.def
-write_verilog $::env(BUILD_DIR)/7_route.v
-
-# Report with extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-report_stage route
-
-# Save a picture of the routed layout
-set ::env(QT_QPA_PLATFORM) offscreen
-save_image -width 800 -display_option {Misc/Instances/Names false} $::env(BUILD_DIR)/7_route.png

@@ -1,0 +1,45 @@
+# Detailed routing
+
+define_corners slow fast
+foreach lib $::env(LIB_FILES) {
+  read_liberty -corner slow $lib
+  read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+}
+read_db $::env(BUILD_DIR)/7_1_global_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] report.tcl]
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Route in detail
+set_thread_count $::env(NUM_CORES)
+detailed_route \
+  -output_drc $::env(BUILD_DIR)/7_route_drc.rpt \
+  -output_maze $::env(BUILD_DIR)/7_route_maze.log \
+  -droute_end_iter 64 \
+  -verbose 1
+
+# Fill the rows
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+# Save the routed design
+# Extraction drops the router's patches, so the database and DEF are
+# written first.
+write_db $::env(BUILD_DIR)/7_route.odb
+write_def $::env(BUILD_DIR)/7_route.def
+write_verilog $::env(BUILD_DIR)/7_route.v
+
+# Report with extracted wires
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_stage route
+
+# Save a picture of the routed layout
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -width 800 -display_option {Misc/Instances/Names false} $::env(BUILD_DIR)/7_route.png
