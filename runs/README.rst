@@ -54,6 +54,24 @@ included. A dash means the stage was not reached.
      - 
      - 
      - 16,719
+   * - clock tree, by hand on the third placement
+     - ``6e05e72``
+     - clock tree with repair
+     - -3.0
+     - not read
+     - met (5 ps margin)
+     - 
+     - 
+     - 71,065 cells
+   * - global routing, by hand on that tree
+     - ``229be40``
+     - global route with repair
+     - -15.5
+     - -128
+     - -0.7
+     - 0
+     - 
+     - 75,184 cells
 
 Records
 -------
@@ -62,4 +80,6 @@ Records
   block stays at four lanes.
 - ``place-scan-enable.rst``: the scan enable's tree at the core period, and
   the bound that let placement meet 833.3 ps.
+- ``cts-clock-gates.rst``: clock gates, SRAM clocks and hold repair in the
+  clock tree stage.
 - ``place.png``: the third placement.

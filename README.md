@@ -19,25 +19,31 @@ tables in the west leg's upper half, and the notch at the northeast corner.
 ## Status
 
 The design is **not signed off**. The RTL, the bench, the constraints and
-the flow through detailed placement are in place, and placement meets the
-ECO period. The clock tree, routing, GDS, the full sign-off run and the
-timing ECO are still open. RTL freeze has not been declared.
+the flow through placement are in place, and CI runs them. The clock tree and
+global routing have been run by hand on the third placement, and detailed
+routing, GDS, the full sign-off run and the timing ECO are still open. RTL
+freeze has not been declared.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
-| Base clock 1.15 GHz, signed off at SS with OCV, hold also at FF | open: not routed | |
-| ECO clock 1.20 GHz | placed WNS +0.4 ps at 833.3 ps (SS, flow estimate, ideal clocks); no ECO yet | third placement, `8407dba` |
+| Base clock 1.15 GHz, signed off at SS with OCV, hold also at FF | open: met at 869.6 ps after global routing (flow estimate, not sign-off) | global routing of `runs/README.rst`, `229be40` |
+| ECO clock 1.20 GHz | -15.5 ps at 833.3 ps after global routing (42 endpoints); no ECO yet | same run |
 | Four codes a cycle on escape-free pages (locked goal 3.98) | 3.991 | bench `test=workload`, `signoff run --only design,bench`, `441b6bf` |
 | Flag latency at most 13 cycles after the last code is read | 9 cycles | same run |
 | Setup uncertainty 3% of the period, hold 10 ps | 26.1 ps and 10 ps in the SDC; `sdc` passes | `signoff run --early` on the globally placed design, `6501314` |
 | Port budgets (ingest 45%, flags 40%, strings 35%, register port 2.5 ns) | in the SDC from the mean clock arrival; `sdc` and `constrained` pass | same run |
-| SLVT at most 25% of cells | 0.01% after placement | third placement |
-| Starting utilization 48% | 47.95% of the L at floorplan, 50.7% after placement | third placement |
+| Port-register skew within 41.7 ps (5% of the ECO period) | 45.0 ps at SS after the clock tree: missed | `tests/clocks/port_skew.tcl` on the clock tree run |
+| SLVT at most 25% of cells | 0.47% after global routing | global routing run |
+| Starting utilization 48% | 47.95% of the L at floorplan, 50.7% after placement | third placement, `8407dba` |
 | Signals on M1 to M7, power on M8 and M9 | flow settings and floorplan check pass | `make ci-flow`, `6501314` |
 | Static IR drop 3% per rail (base aim 2.85%) | not run | |
-| About 50,000 cells, 16 SRAMs | 62,910 cells after synthesis (55,300 without buffers and ties), 16 SRAMs | third placement |
+| About 50,000 cells, 16 SRAMs | 62,910 cells after synthesis (55,300 without buffers and ties), 75,184 after global routing, 16 SRAMs | third placement and global routing |
 | Coverage 90% of lines and branches | 98.7% lines, 97.5% branches | `signoff run --only coverage,mutants`, `5477343` |
 | Mutants | 28 of 30 and 19 of 20 (control) caught | same run |
+
+Setup figures after placement, the tree and global routing are the flow's
+own, with estimated wires. Hold after the tree needed 8,171 buffers and
+global routing 4,092 more (`runs/cts-clock-gates.rst`).
 
 The cell count is above the estimate of 50,000. Three lanes would come
 nearer (54,023 cells) but give three codes a cycle, so the block keeps four
@@ -59,7 +65,8 @@ review of the plan is `doc/design_review.rst`.
 | --- | --- |
 | `make ci` | the test command: model self-test and cases, `signoff` on the RTL and bench (lock, design, bench, coverage, mutants), the four-state reset check, the flow through global placement with the floorplan and scan check, and `signoff --early` on the placed design |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/fsst_engine/` |
-| `make cts`, `make route`, `make gds` | clock tree, routing and GDS (written, not yet run through on the full design) |
+| `make cts`, `make global-route`, `make route`, `make gds` | clock tree, global and detailed routing, and GDS (the clock tree and global routing were run by hand, detailed routing and GDS not yet through) |
+| `make port-skew` | port-register skew and insertion delay of each clock on the routed database |
 
 `build/` may be a link to a folder outside the checkout. Each stage is
 redone only when the content of its inputs changes, and `NUM_CORES`
