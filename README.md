@@ -36,6 +36,7 @@ freeze has not been declared.
 | SLVT at most 25% of cells | 0.47% after global routing | global routing run |
 | Starting utilization 48% | 47.95% of the L at floorplan, 50.7% after placement | third placement, `8407dba` |
 | Signals on M1 to M7, power on M8 and M9 | flow settings and floorplan check pass | `make ci-flow`, `6501314` |
+| Full scan, nine chains (0 to 7 on `clk_core`, 8 on `clk_reg`) | 1,250 or 1,251 flops on each core chain, 644 on chain 8; every chain shifts through in gate-level simulation | `make scan-sim` on the placed database |
 | Static IR drop 3% per rail (base aim 2.85%) | not run | |
 | About 50,000 cells, 16 SRAMs | 62,910 cells after synthesis (55,300 without buffers and ties), 75,184 after global routing, 16 SRAMs | third placement and global routing |
 | Coverage 90% of lines and branches | 98.7% lines, 97.5% branches | `signoff run --only coverage,mutants`, `5477343` |
