@@ -37,13 +37,6 @@ from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
 reason = "Each reset pin is asynchronous and enters only its own domain's three-flop reset synchronizer."
 
-# Reset pins in scan shift
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "With test_mode high the reset synchronizers are bypassed and the tester drives each reset pin as an input timed to its own clock."
-
 # Handshake levels
 [[crossing]]
 scheme = "synchroniser"
@@ -85,3 +78,9 @@ sources.VSS = [
   ["M9", 42.040, 125.0], ["M9", 48.520, 125.0], ["M9", 55.000, 125.0], ["M9", 93.880, 125.0],
   ["M9", 100.360, 125.0], ["M9", 106.840, 125.0],
 ]
+
+# Register address bits below the word
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "Registers are 32 bits wide at byte addresses, and the register port ignores address bits 1 and 0."
