@@ -123,4 +123,6 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] report.tcl]
 report_stage cts
 
+# Tie the supplies of the repair buffers
+global_connect
 write_db $::env(BUILD_DIR)/6_cts.odb

@@ -36,4 +36,6 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/7_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_stage global_route_repaired
+# Tie the supplies of the repair buffers
+global_connect
 write_db $::env(BUILD_DIR)/7_1_global_route.odb
