@@ -82,4 +82,6 @@ Records
   the bound that let placement meet 833.3 ps.
 - ``cts-clock-gates.rst``: clock gates, SRAM clocks and hold repair in the
   clock tree stage.
+- ``signoff-global-route.rst``: the sign-off checks that ran on the
+  globally routed database.
 - ``place.png``: the third placement.
