@@ -39,6 +39,7 @@ freeze has not been declared.
 | Full scan, nine chains (0 to 7 on `clk_core`, 8 on `clk_reg`) | 1,250 or 1,251 flops on each core chain, 644 on chain 8; every chain shifts through in gate-level simulation | `make scan-sim` on the placed database |
 | Static IR drop 3% per rail (base aim 2.85%) | not run | |
 | About 50,000 cells, 16 SRAMs | 62,910 cells after synthesis (55,300 without buffers and ties), 75,184 after global routing, 16 SRAMs | third placement and global routing |
+| Equivalence, gate-level bench, RTL comparison, structure, crossings | all pass on the globally routed netlist (scan held at 0) | `runs/signoff-global-route.rst` |
 | Coverage 90% of lines and branches | 98.7% lines, 97.5% branches | `signoff run --only coverage,mutants`, `5477343` |
 | Mutants | 28 of 30 and 19 of 20 (control) caught | same run |
 
