@@ -72,6 +72,15 @@ included. A dash means the stage was not reached.
      - 0
      - 
      - 75,184 cells
+   * - detailed routing, by hand on that global route
+     - ``3748dd8``
+     - detailed route, stopped in its fourth pass
+     - 
+     - 
+     - 
+     - 
+     - 6,253 after three passes
+     - 
 
 Records
 -------

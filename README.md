@@ -20,8 +20,9 @@ tables in the west leg's upper half, and the notch at the northeast corner.
 
 The design is **not signed off**. The RTL, the bench, the constraints and
 the flow through placement are in place, and CI runs them. The clock tree and
-global routing have been run by hand on the third placement, and detailed
-routing, GDS, the full sign-off run and the timing ECO are still open. RTL
+global routing have been run by hand on the third placement. Detailed
+routing was stopped in its fourth pass with 6,253 violations left, and
+GDS, the full sign-off run and the timing ECO are still open. RTL
 freeze has not been declared.
 
 | Target (specification) | Measured | Run |
