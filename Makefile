@@ -162,9 +162,11 @@ early: ci-flow
 ci: model bench xcheck early
 
 # Hold the port registers to the ECO's skew limit at both corners
+PORT_SKEW_DB ?= $(BUILD)/7_route.odb
+
 port-skew:
 	@for corner in SS FF; do \
-	  $(STAGE_ENV) DATABASE=$(BUILD)/7_route.odb CORNER=$$corner SKEW_LIMIT_PS=41.7 \
+	  $(STAGE_ENV) DATABASE=$(PORT_SKEW_DB) CORNER=$$corner SKEW_LIMIT_PS=41.7 \
 	    $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) tests/clocks/port_skew.tcl \
 	    2>&1 | grep -E "^(PASS|FAIL)|^ {6}|port_skew:" || exit 1; \
 	done
@@ -174,3 +176,22 @@ port-skew:
 
 scan-sim: place
 	BUILD_DIR=$(BUILD) bash tests/scan/run.sh $(BUILD)/5_place.odb $(BUILD)/scan_chains.txt
+
+# Rebuild to GDS and run every sign-off check and the project's own
+# Each check runs even when one before it fails, and the target fails if
+# any did.
+.PHONY: signoff check-routed
+
+check-routed: route
+	@$(STAGE_ENV) $(OPENROAD) -no_init -no_splash -exit -python tests/floorplan/check_floorplan.py \
+	  $(BUILD)/7_route.odb $(BUILD)/2_floorplan.odb flow/config.mk $(BUILD)/scan_chains.txt
+
+signoff: gds
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT)/full || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory scan-sim || failed="$$failed scan-sim"; \
+	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
+	$(MAKE) --no-print-directory check-routed || failed="$$failed check-routed"; \
+	$(MAKE) --no-print-directory port-skew || failed="$$failed port-skew"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every check passed"

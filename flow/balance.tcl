@@ -83,7 +83,8 @@ proc tree_root {port_net iterm} {
 # The tree builder drives the clock gates and the ungated registers from two
 # trees under the clock port and balances them only coarsely. Buffers in
 # front of the earlier tree's root close the gap between the branches'
-# mean arrivals, one buffer a step.
+# mean arrivals, one buffer a step. The port registers are all ungated, so
+# an early ungated tree also shows as port-register skew.
 proc balance_branches {block port_net delay_cell step_limit} {
   set gate ""
   set register ""
@@ -91,6 +92,11 @@ proc balance_branches {block port_net delay_cell step_limit} {
     set master_name [[$inst getMaster] getName]
     if {$gate eq "" && [string match ICG* $master_name]} {
       set gate [$inst findITerm CLK]
+    }
+    if {$register eq "" && [string match SDFH* $master_name]
+        && [[$inst findITerm CLK] getNet] ne "NULL"
+        && [clock_branch [[$inst findITerm CLK] getNet] $port_net] eq "free"} {
+      set register [$inst findITerm CLK]
     }
   }
   set master [[ord::get_db] findMaster $delay_cell]
@@ -103,11 +109,11 @@ proc balance_branches {block port_net delay_cell step_limit} {
     if {abs($gap) < 12.0 || $step == $step_limit} {
       return
     }
-    if {$gap < 0} {
-      utl::warn FLW 70 "Gated registers arrive [format %.1f [expr {-$gap}]] ps after ungated ones; left as built."
+    set root [tree_root $port_net [expr {$gap > 0 ? $gate : $register}]]
+    if {[tree_root $port_net $gate] eq [tree_root $port_net $register]} {
+      utl::warn FLW 70 "Gated and ungated registers share one tree root; gap left as built."
       return
     }
-    set root [tree_root $port_net $gate]
     set name "clock_balance_$step"
     set buffer [odb::dbInst_create $block $master $name]
     set net [odb::dbNet_create $block "${name}_net"]

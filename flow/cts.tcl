@@ -108,6 +108,11 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency -include_internal_latency
 
+# Pull the port registers towards the mean arrival
+source [file join [file dirname [info script]] port_skew.tcl]
+pull_port_registers $block $core_net 30.0 25.0
+estimate_parasitics -placement
+
 # Repair setup and hold
 # Hold is repaired at both corners with 5 ps of margin. About 3,500
 # endpoints miss hold after the tree, most of them scan inputs between

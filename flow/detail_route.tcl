@@ -23,6 +23,9 @@ detailed_route \
   -droute_end_iter 64 \
   -verbose 1
 
+# Check antennas on the routed wires
+check_antennas -report_file $::env(BUILD_DIR)/7_route_antennas.rpt
+
 # Fill the rows
 filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
   DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

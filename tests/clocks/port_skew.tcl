@@ -17,105 +17,46 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+# Take the wires from a SPEF, from extraction of a routed design, or else
+# from estimates with the clock on M5 as the tree stage assumes
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
+  puts "port_skew: parasitics from $::env(SPEF)"
+} elseif {$routed} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  puts "port_skew: parasitics extracted from the routed wires"
 } else {
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
+  puts "port_skew: parasitics estimated from placement"
 }
 sta::worst_slack_cmd max
 
-# Read a clock pin's latency, midway between early and late
-proc latency_ps {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
-  set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
-  if {$late eq "NULL" || $early eq "NULL"} {
-    return ""
-  }
-  return [expr {([$late arrival] + [$early arrival]) / 2.0 * 1e12}]
-}
-
 # Find the registers on port paths
-# Inputs that are static or asynchronous (test controls, resets, clocks,
-# scan) are left out, because no budget applies to them in the functional
-# mode.
-set static_ports {clk_core clk_reg rst_core_n rst_reg_n scan_en test_mode scan_in* scan_out*}
-proc is_register {inst} {
-  return [string match SDF* [[$inst getMaster] getName]]
-}
-
-proc kept_port {name} {
-  global static_ports
-  foreach pattern $static_ports {
-    if {[string match $pattern $name]} {
-      return 0
-    }
-  }
-  return 1
-}
-
-# Walk forward from the inputs and backward from the outputs through logic
+source [file join [file dirname [info script]] .. .. flow port_registers.tcl]
 set block [ord::get_db_block]
-set port_registers {}
-set forward {}
-set backward {}
-foreach bterm [$block getBTerms] {
-  if {![kept_port [$bterm getName]] || [$bterm getNet] eq "NULL"} {
-    continue
-  }
-  if {[$bterm getIoType] eq "INPUT"} {
-    lappend forward [$bterm getNet]
-  } else {
-    lappend backward [$bterm getNet]
+set port_registers [port_registers $block]
+
+# Hold every port register off the clock gates
+set failures 0
+foreach name $port_registers {
+  if {[behind_clock_gate [$block findInst $name]]} {
+    puts "FAIL  port register $name is behind a clock gate"
+    incr failures
   }
 }
-array set seen {}
-while {[llength $forward]} {
-  set net [lindex $forward end]
-  set forward [lrange $forward 0 end-1]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[is_register $inst]} {
-      lappend port_registers [string map {\\ {}} [$inst getName]]
-    } elseif {![[$inst getMaster] isBlock] && ![info exists seen([$inst getName])]} {
-      set seen([$inst getName]) 1
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend forward [$output getNet]
-        }
-      }
-    }
-  }
-}
-array unset seen
-while {[llength $backward]} {
-  set net [lindex $backward end]
-  set backward [lrange $backward 0 end-1]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set inst [$driver getInst]
-  if {[is_register $inst]} {
-    lappend port_registers [string map {\\ {}} [$inst getName]]
-  } elseif {![[$inst getMaster] isBlock] && ![info exists seen([$inst getName])]} {
-    set seen([$inst getName]) 1
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        lappend backward [$input getNet]
-      }
-    }
-  }
-}
-set port_registers [lsort -unique $port_registers]
+puts "port_skew: [llength $port_registers] port registers, $failures behind a clock gate"
 
 # Measure each clock
 # The core clock's limit is 5% of the ECO period (41.7 ps) because the ECO
 # may not touch the tree, and the register clock's 5% of its own period.
-set failures 0
 foreach {clock limit} [list clk_core $::env(SKEW_LIMIT_PS) clk_reg 250.0] {
   set sum 0.0
   set count 0
@@ -123,8 +64,7 @@ foreach {clock limit} [list clk_core $::env(SKEW_LIMIT_PS) clk_reg 250.0] {
   set highest -1e9
   array unset latency
   foreach pin [sta::all_registers -clock_pins] {
-    set cell [get_full_name [$pin instance]]
-    set cell [string map {\\ {}} $cell]
+    set cell [[sta::sta_to_db_inst [$pin instance]] getName]
     if {[string match fakeram* [get_property [$pin instance] ref_name]]} {
       continue
     }

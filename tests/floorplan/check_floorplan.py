@@ -16,6 +16,8 @@ HALO_UM = 2.0
 WEST_LAYERS = {"M4", "M6"}
 SOUTH_LAYERS = {"M5", "M7"}
 CORE_CHAINS = 8
+SLVT_LIMIT_PCT = 25.0
+SLVT_AIM_PCT = 15.0
 
 failures = []
 
@@ -415,6 +417,14 @@ def check_chains(block, path):
     report("chains stitched within one clock domain", not broken, f"{len(broken)} problems {broken[:3]}")
 
 
+def check_slvt(block):
+    cells = [inst for inst in block.getInsts() if inst.getMaster().getType() == "CORE"]
+    slvt = sum(1 for inst in cells if inst.getMaster().getName().endswith("_ASAP7_75t_SL"))
+    share = 100.0 * slvt / max(len(cells), 1)
+    report(f"SLVT share at most {SLVT_LIMIT_PCT:.0f} %", bool(cells) and share <= SLVT_LIMIT_PCT,
+           f"{slvt} of {len(cells)} cells ({share:.2f} %), aim under {SLVT_AIM_PCT:.0f} %")
+
+
 def check_layers(block, config_path):
     settings = {}
     with open(config_path) as handle:
@@ -460,6 +470,7 @@ def main():
     check_macros(placed, notch, dbu)
     check_chains(placed, chains_path)
     check_layers(placed, config_path)
+    check_slvt(placed)
 
     if failures:
         print(f"{len(failures)} checks failed: {', '.join(failures)}")
