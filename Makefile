@@ -76,7 +76,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn scan place global-place ci-flow check-floorplan cts global-route route gds
+.PHONY: synth floorplan pdn scan place global-place ci-flow check-floorplan cts global-route route route-report gds
 
 synth:
 	$(call stage,synth,$(RTL_FILES) flow/config.mk,$(LANES) $(SYNTH_DONT_USE),$(BUILD)/1_synth.odb,\
@@ -108,8 +108,13 @@ global-route: cts
 	  $(call openroad_stage,global_route,global-route))
 
 route: global-route
-	$(call stage,route,$(BUILD)/global-route.hash flow/detail_route.tcl flow/report.tcl,,$(BUILD)/7_route.odb,\
+	$(call stage,route,$(BUILD)/global-route.hash flow/detail_route.tcl,,$(BUILD)/7_route.odb,\
 	  $(call openroad_stage,detail_route,route))
+
+# Report the routed design with extracted wires, and draw it
+route-report: route
+	$(call stage,route-report,$(BUILD)/route.hash flow/route_report.tcl flow/report.tcl $(SDC_FILE),,$(BUILD)/7_route.spef,\
+	  $(call openroad_stage,route_report,route-report))
 
 # Stream the GDS with the platform's KLayout set-up
 # The ORFS step reads 6_final.def from its results folder, so the routed DEF
@@ -186,7 +191,7 @@ check-routed: route
 	@$(STAGE_ENV) $(OPENROAD) -no_init -no_splash -exit -python tests/floorplan/check_floorplan.py \
 	  $(BUILD)/7_route.odb $(BUILD)/2_floorplan.odb flow/config.mk $(BUILD)/scan_chains.txt
 
-signoff: gds
+signoff: gds route-report
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT)/full || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory scan-sim || failed="$$failed scan-sim"; \

@@ -506,9 +506,9 @@ edges. The tools see the bounding box as the die, so the project's checks
 measure utilization against the L.
 
 Utilization is the area of all instances (standard cells and macros) over
-the area of the L, 48% at floorplan. The sizes below rest on an estimate of
-the cell area. They are recomputed from the first synthesis and fixed at RTL
-freeze.
+the area of the L, 48% at floorplan. The plan below rested on an estimate of
+the cell area. The floorplan stage derives the outline from the synthesized
+netlist, and the frozen netlist gives the outline that follows the plan.
 
 .. list-table::
    :header-rows: 1
@@ -544,6 +544,26 @@ freeze.
    * - West leg width, south leg height
      - 0.6 x width, 0.5 x height
      - about 142 µm, 79 µm
+
+The frozen netlist (RTL of commit ``441b6bf``, ``LANES`` = 4) has
+62,894 standard cells of 8,443.4 µm² and 16 macros of 7,373.5 µm² after
+synthesis. At 48% the L needs 32,952 µm², and the floorplan stage snaps
+the height to two rows and the width to two sites:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Frozen value
+   * - Bounding box (die)
+     - 248.724 x 165.780 µm, 41,233.5 µm²
+   * - Notch at the northeast corner
+     - 99.468 x 82.890 µm from (149.256, 82.890), 8,244.9 µm²
+   * - L
+     - 32,988.6 µm²
+   * - Utilization of the L at floorplan
+     - 47.95%
 
 Macro regions
 ~~~~~~~~~~~~~
@@ -722,10 +742,11 @@ share and the ECO's touched count.
 Status
 ------
 
-The design is not yet frozen. RTL freeze is declared later, after the first
-synthesis has fixed ``LANES`` and the outline. Until then the figures marked
-as estimates can move, and no synthesis, placement or sign-off run has been
-made. The figures in this document are derived from the requirements, the
-kit's LEF and Liberty files, or stated as an estimate. A later change to the
+RTL freeze is declared at commit ``441b6bf``, the last change to the RTL,
+with ``LANES`` = 4 and the outline given under Outline. From the
+freeze on, an RTL change needs a reason from a report, a review or a failing
+test, and the change names it. The figures in this document are derived from
+the requirements, the kit's LEF and Liberty files, or the runs recorded with
+the project, and an estimate is marked as one. A later change to the
 architecture is reviewed in the same way as the plan and recorded in *Design
 review of the FSST predicate engine*.

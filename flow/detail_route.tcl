@@ -10,10 +10,17 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-source [file join [file dirname [info script]] report.tcl]
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Fill the rows before routing
+# Decap cells carry M1 obstructions, so the router must see them, or wires
+# placed beside their sites break spacing once they are filled.
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
 
 # Route in detail
 set_thread_count $::env(NUM_CORES)
@@ -23,26 +30,12 @@ detailed_route \
   -droute_end_iter 64 \
   -verbose 1
 
-# Check antennas on the routed wires
+# Check antennas
+# The technology LEF has no antenna rules, so there is nothing for
+# repair_antennas to act on, and the check is kept to show it.
 check_antennas -report_file $::env(BUILD_DIR)/7_route_antennas.rpt
 
-# Fill the rows
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-global_connect
-check_placement -verbose
-
 # Save the routed design
-# Extraction drops the router's patches, so the database and DEF are
-# written first.
 write_db $::env(BUILD_DIR)/7_route.odb
 write_def $::env(BUILD_DIR)/7_route.def
 write_verilog $::env(BUILD_DIR)/7_route.v
-
-# Report with extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-report_stage route
-
-# Save a picture of the routed layout
-set ::env(QT_QPA_PLATFORM) offscreen
-save_image -width 800 -display_option {Misc/Instances/Names false} $::env(BUILD_DIR)/7_route.png
