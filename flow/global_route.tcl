@@ -36,6 +36,12 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/7_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_stage global_route_repaired
+
+# Repair antennas on the global routes
+# The technology LEF carries no antenna rules, so this is expected to find
+# nothing. It is kept so that a LEF with rules is repaired.
+repair_antennas -ratio_margin 30 -iterations 5
+check_antennas -report_file $::env(BUILD_DIR)/7_1_antennas.rpt
 # Tie the supplies of the repair buffers
 global_connect
 write_db $::env(BUILD_DIR)/7_1_global_route.odb
