@@ -67,3 +67,22 @@ detailed routing and the GDS and have not run.
    * - grid
      - fail (24,732 supply pins)
      - not rerun
+
+Second pass, on the first full pass
+-----------------------------------
+
+The same checks, with ``grid``, ``placement`` and ``macros``, ran on the
+globally routed database of ``runs/first-full-pass.rst`` while it was routed
+in detail. The repair buffers' supplies are now tied before the database is
+written, and ``grid`` passes::
+
+    PASS  placement    4 of 4 items passed, 18 s
+    PASS  size         2 of 2 items passed, 26 s
+    PASS  structure    7 of 7 items passed, 29 s
+    PASS  grid         7 of 7 items passed, 34 s
+    PASS  equiv        6 of 6 items passed, 63 s
+    PASS  crossings    5 of 5 items passed, 74 s
+    PASS  macros       15 of 15 items passed, 81 s
+    PASS  gatesim      22 of 22 items passed, 292 s
+    PASS  rtl          6 of 6 items passed, 483 s
+    SIGNOFF PARTIAL fsst_engine (not signed off): 9 passed; not run: lock, design, bench, coverage, mutants, frozen, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
