@@ -118,11 +118,16 @@ route-report: route
 
 # Stream the GDS with the platform's KLayout set-up
 # The ORFS step reads 6_final.def from its results folder, so the routed DEF
-# is handed to it in a folder of its own.
+# is handed to it in a folder of its own. KLayout finds the vias only in the
+# technology LEF that do-klayout_tech copies, and without it drops every via
+# with a warning alone, so the stage fails on that warning.
+GDS_STEPS := do-klayout_tech do-klayout do-gds-merged
+
 gds: route
-	$(call stage,gds,$(BUILD)/route.hash,,$(BUILD)/gds/6_1_merged.gds,\
+	$(call stage,gds,$(BUILD)/route.hash,$(GDS_STEPS),$(BUILD)/gds/6_1_merged.gds,\
 	  mkdir -p $(BUILD)/gds && cp $(BUILD)/7_route.def $(BUILD)/gds/6_final.def && \
-	  $(ORFS) RESULTS_DIR=$(BUILD)/gds LOG_DIR=$(BUILD)/logs do-klayout do-gds-merged 2>&1 | tee $(BUILD)/logs/gds.log)
+	  $(ORFS) RESULTS_DIR=$(BUILD)/gds LOG_DIR=$(BUILD)/logs $(GDS_STEPS) 2>&1 | tee $(BUILD)/logs/gds.log && \
+	  if grep -q "Invalid via name" $(BUILD)/logs/gds.log; then echo "gds: vias lost in streaming"; rm -f $(BUILD)/gds/6_1_merged.gds; exit 1; fi)
 
 # Stop after global placement and the scan chains
 global-place: scan
