@@ -189,7 +189,7 @@ scan-sim: place
 
 # Rebuild to GDS and run every sign-off check and the project's own
 # Each check runs even when one before it fails, and the target fails if
-# any did.
+# any did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 .PHONY: signoff check-routed
 
 check-routed: route
@@ -198,7 +198,7 @@ check-routed: route
 
 signoff: gds route-report
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT)/full || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory scan-sim || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
 	$(MAKE) --no-print-directory check-routed || failed="$$failed check-routed"; \
