@@ -203,5 +203,6 @@ signoff: gds route-report
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
 	$(MAKE) --no-print-directory check-routed || failed="$$failed check-routed"; \
 	$(MAKE) --no-print-directory port-skew || failed="$$failed port-skew"; \
+	python3 tests/power/ir_aim.py $(SIGNOFF_OUT)/full/report.json || failed="$$failed ir-aim"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"

@@ -81,6 +81,42 @@ included. A dash means the stage was not reached.
      - 
      - 6,253 after three passes
      - 
+   * - first full pass: clock tree (``make cts``)
+     - ``269d8ce``
+     - clock tree with repair
+     - -3.0
+     - -13
+     - met (5 ps margin)
+     - 
+     - 
+     - 71,130 cells
+   * - first full pass: global route
+     - ``269d8ce``
+     - global route with repair
+     - -14.1
+     - -132
+     - met (10 ps margin)
+     - 0
+     - 
+     - 75,129 cells
+   * - first full pass: detailed route and extraction
+     - ``7bc615b``
+     - detailed route, GDS
+     - met
+     - 0
+     - -25.9 (330 endpoints, flow's extraction)
+     - 
+     - 0 router violations after eight passes
+     - 75,129 cells
+   * - first full pass: sign-off run (``make signoff``)
+     - ``6a780a0``
+     - complete sign-off, FAIL
+     - +16.8 at 869.6 ps
+     - 0
+     - -6.4 (20 endpoints)
+     - 
+     - 3,776 (M8.S.1, V8.S.1-2) and one VDD to VSS short
+     - 10,977 um2 of cells
 
 Records
 -------
@@ -93,4 +129,10 @@ Records
   clock tree stage.
 - ``signoff-global-route.rst``: the sign-off checks that ran on the
   globally routed database.
-- ``place.png``: the third placement.
+- ``first-full-pass.rst``: the first pass from a clean build to GDS and
+  the complete sign-off run, with the causes of each miss.
+- ``worst-paths.rst``: the worst setup and hold paths of that sign-off run.
+- ``signoff.csv``: the figures of that run, written by ``signoff run
+  --record``.
+- ``place.png``: the third placement. ``route.png``: the routed first full
+  pass, power nets hidden.

@@ -65,3 +65,116 @@ The first detailed route stopped at once with ``[ERROR DPL-0050] No fillers
 found for SLVTN``: the rows are now filled before routing, so that the
 router sees the decap cells' M1 obstructions, and the fill list had only LVT
 cells. SLVT fill was added (commit ``7bc615b``).
+
+Detailed route
+--------------
+
+With the rows filled first (83,985 fill cells), detailed routing converged
+in eight passes and 2 h 9 min at 8 threads (peak 28.5 GB)::
+
+    [INFO DRT-0199]   Number of violations = 32187.    (pass 0)
+    [INFO DRT-0199]   Number of violations = 6890.
+    [INFO DRT-0199]   Number of violations = 6410.
+    [INFO DRT-0199]   Number of violations = 357.
+    [INFO DRT-0199]   Number of violations = 29.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 0.      (pass 7)
+    [INFO ANT-0002] Found 0 net violations.
+
+The earlier attempt on the third placement stood at 6,253 after three
+passes when it was stopped; this one fell to 357 in the fourth pass. The
+signal wires total 533,164 um (M2 109,663, M3 198,662, M4 134,190, M5
+48,477, M6 41,499, M7 670) with 900,107 vias, and nothing above M7.
+
+GDS
+---
+
+The first stream of the routed DEF lost every signal via::
+
+    Warning: Invalid via name: VIA12 (line=2186520, cell=, file=6_final.def)
+
+900,107 such warnings, one for each via, because ``do-klayout`` ran without
+the copy of the technology LEF that ``do-klayout_tech`` makes, so the
+KLayout technology listed no via definitions. The GDS stage now runs
+``do-klayout_tech`` first and fails when the warning appears (commit
+``4354d32``). The second stream had no such warning.
+
+Routed report
+-------------
+
+``make route-report`` extracts the routed wires with the platform's rules
+and reports both periods at both corners::
+
+    Setup at 833.3ps  WNS      0.0 ps  TNS        0.0 ps  failing endpoints      0
+    Hold             WNS    -25.9 ps  failing endpoints    330
+    Setup at 869.6ps  WNS      0.0 ps  TNS        0.0 ps  failing endpoints      0
+
+Setup at 833.3 ps came out met, against -14.1 ps on the global routes.
+Every worst hold path ends on an SRAM data pin.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a clean clone of ``4354d32``
+(then ``6a780a0``, which passes the argument), with ``build`` linked to the same build
+folder. Every stage found its inputs unchanged and was kept, and the
+command ran every check in 21 minutes at ``-j 8``::
+
+    FAIL  electrical   7 of 13 items passed, 208 s
+            fail slew/func/SS: 92 pins over; worst window.queue_slot[4].entry_gate.gate/SE 0.3658 ns (at most 0.32)
+    FAIL  slack        34 of 36 items passed, 214 s
+            fail hold/func/FF: -0.00637 ns (at least 0), ingest.table_symbol[48]$_DFF_P_/QN to lanes[0].symbol.symbol_table.macro/wd_in[48]; 20 of 22515 endpoints miss, by 0.04453 ns in all
+    FAIL  lvs          6 of 7 items passed, 316 s
+            fail shorts: 1 shorts: VDD to VSS
+    FAIL  clocks       14 of 16 items passed, 520 s
+            fail slew/func/TT: 96.223 ps (at most 60), packer.mf_free[4]$_SDFF_PP0_/CLK; 31 of 10646 pins over
+    FAIL  ir           0 of 2 items passed, 863 s
+            fail drop/VDD: 20.239 % (at most 3), 142 mV at lanes[3].symbol.length_table.macro (137.509, 113.28)
+            fail drop/VSS: 22.509 % (at most 3), 158 mV at lanes[3].symbol.length_table.macro (137.509, 112.896)
+    FAIL  routing      5 of 6 items passed, 895 s
+            fail shorts: 1 shorts: VDD to VSS on M8 at 6.400 4.050 um
+    FAIL  drc          3 of 5 items passed, 1161 s
+            fail rule/M8.S.1: 376 of 'Min. spacing between two M8' ...
+            fail rule/V8.S.1-2: 3400 of 'Min. spacing between V8 : 57.nm' ...
+    SIGNOFF FAIL fsst_engine (not signed off): 20 passed; failed: routing, ir, drc, lvs, slack, clocks, electrical
+
+Setup passes in both modes at every corner (16.8 ps at 869.6 ps), and so
+do placement, size, structure, grid, crossings, design, equivalence, bench,
+coverage, parasitics, corners, macros, constraints, exceptions, SDC, power
+(103.2 mW), gate-level bench, mutants and the RTL comparison. Port-register
+skew reads 28.8 ps. The run's figures are in ``runs/signoff.csv``.
+
+Causes
+------
+
+The grid is the first fault. The rails grid stacks M2 straight up to M9
+in two-cut stacks, and the mesh grid lays M8 straps under the same M9
+straps. pdngen checks neither grid against the other, so at (6.400, 4.050)
+a VDD stack drops its M8 pad inside a VSS M8 strap, and elsewhere stack
+pads sit 40 nm or less from straps of the other net (M8.S.1) and V8 arrays
+of neighbouring stacks lie closer than 57 nm (V8.S.1-2). The same grid
+feeds every rail only through those stacks, with nothing on M3 to M7, and
+drops 20 to 22% at the SRAMs. The grid needs straps on M5 to M7 joined by
+wide via arrays, and M8 straps in the same grid as the stacks. It is built
+before placement, so the fix reruns every stage after the floorplan.
+
+The SRAM clock pins hang on the leaf net of the nearest ungated register.
+The leaf buffer then drives the SRAM pin over a long wire: 54.6 ps of wire
+and 124 ps of slew at FF on ``lanes[0].symbol.symbol_table.macro/clk``.
+That late SRAM clock raises the 50 ps hold requirement of its data pins
+(20 endpoints at -6.4 ps), and the extra load slows the leaf for the
+registers that share it (31 clock pins over the 60 ps limit at TT). Each
+SRAM needs a clock buffer of its own beside its pin.
+
+The slew misses lie on the clock gates' test-enable pins and a few data
+nets, from 10 to 46 ps over 320 ps. The flow repaired slew on estimated
+wires with no margin. Repair at global routing needs a slew margin.
+
+Own checks
+----------
+
+The scan shift simulation passed on the scan netlist (all nine chains),
+the four-state reset check passed, and the port-skew check on the routed
+database is recorded in the run table. ``tests/power/ir_aim.py`` read the
+run's report and failed: 20.239% on VDD and 22.509% on VSS against 2.85%.

@@ -24,8 +24,16 @@ def main():
         return 1
     figures = dict(report.get("figures", {}))
     figures.update(check.get("figures", {}))
-    drops = {name: value for name, value in figures.items()
-             if re.fullmatch(r"ir_drop_pct(_\w+)?", name) and isinstance(value, (int, float))}
+    drops = {}
+    for name, figure in figures.items():
+        value = figure.get("value") if isinstance(figure, dict) else figure
+        if re.fullmatch(r"ir_drop_pct(_\w+)?", name) and isinstance(value, (int, float)):
+            drops[name] = value
+    for item in check.get("items", []):
+        match = re.fullmatch(r"drop/(\w+)", item.get("name", ""))
+        value = re.match(r"\s*([\d.]+) %", item.get("text", ""))
+        if match and value:
+            drops[f"ir_drop_pct of {match.group(1)}"] = float(value.group(1))
     if not drops:
         print(f"FAIL  the ir check ({check.get('status')}) gave no ir_drop_pct figure")
         return 1

@@ -10,43 +10,59 @@ register port on its own 200 MHz clock holds the pattern, mode, status and
 counters. The block is implemented flat in ASAP7 with 16 SRAM macros on an
 L-shaped outline, for sign-off at 1.15 GHz and a timing ECO to 1.20 GHz.
 
-![Placed layout](runs/place.png)
+![Routed layout](runs/route.png)
 
-The picture is the third placement of `runs/README.rst` (commit `8407dba`):
+The picture is the routed design of the first full pass
+(`runs/first-full-pass.rst`, flow of commit `7bc615b`), power nets hidden:
 the page and offset buffers along the south edge, the symbol and length
 tables in the west leg's upper half, and the notch at the northeast corner.
 
 ## Status
 
-The design is **not signed off**. The RTL, the bench, the constraints and
-the flow through placement are in place, and CI runs them. The clock tree and
-global routing have been run by hand on the third placement. Detailed
-routing was stopped in its fourth pass with 6,253 violations left, and
-GDS, the full sign-off run and the timing ECO are still open. RTL
-freeze has not been declared.
+The design is **not signed off**. The first full pass ran from a clean
+build folder to GDS, and `make signoff` ran every check of `signoff` on
+it: **SIGNOFF FAIL**, with 20 checks passed and seven failed (routing, IR
+drop, DRC, LVS, hold, clock slew and slew). Every miss stands in
+`signoff/pending` with its figure, and `runs/first-full-pass.rst` gives
+the cause of each. The power grid is the main fault (a VDD to VSS short on
+M8, 3,776 DRC markers on M8 and V8, and 20 to 22% of static drop), and its
+fix reruns every stage after the floorplan. The timing ECO to 1.20 GHz has
+not started.
 
-| Target (specification) | Measured | Run |
+**RTL freeze** is declared at commit `441b6bf` (`LANES` = 4). From here on
+an RTL change needs a reason from a report, a review or a failing test.
+At 48% utilization the frozen netlist gives a bounding box of 248.724 x
+165.780 µm (41,233.5 µm²) with the notch of 99.468 x 82.890 µm at the
+northeast corner, so the L is 32,988.6 µm² (`doc/specification.rst`,
+Outline).
+
+Unless a row says otherwise, figures come from the sign-off run of the
+first full pass (`make signoff` in a clean clone of `6a780a0`, whose stages
+were built by the flow of `7bc615b`; `runs/signoff.csv`).
+
+| Target (specification) | Measured | Source |
 | --- | --- | --- |
-| Base clock 1.15 GHz, signed off at SS with OCV, hold also at FF | open: met at 869.6 ps after global routing (flow estimate, not sign-off) | global routing of `runs/README.rst`, `229be40` |
-| ECO clock 1.20 GHz | -15.5 ps at 833.3 ps after global routing (42 endpoints); no ECO yet | same run |
-| Four codes a cycle on escape-free pages (locked goal 3.98) | 3.991 | bench `test=workload`, `signoff run --only design,bench`, `441b6bf` |
-| Flag latency at most 13 cycles after the last code is read | 9 cycles | same run |
-| Setup uncertainty 3% of the period, hold 10 ps | 26.1 ps and 10 ps in the SDC; `sdc` passes | `signoff run --early` on the globally placed design, `6501314` |
-| Port budgets (ingest 45%, flags 40%, strings 35%, register port 2.5 ns) | in the SDC from the mean clock arrival; `sdc` and `constrained` pass | same run |
-| Port-register skew within 41.7 ps (5% of the ECO period) | 45.0 ps at SS after the clock tree: missed | `tests/clocks/port_skew.tcl` on the clock tree run |
-| SLVT at most 25% of cells | 0.47% after global routing | global routing run |
-| Starting utilization 48% | 47.95% of the L at floorplan, 50.7% after placement | third placement, `8407dba` |
-| Signals on M1 to M7, power on M8 and M9 | flow settings and floorplan check pass | `make ci-flow`, `6501314` |
-| Full scan, nine chains (0 to 7 on `clk_core`, 8 on `clk_reg`) | 1,250 or 1,251 flops on each core chain, 644 on chain 8; every chain shifts through in gate-level simulation | `make scan-sim` on the placed database |
-| Static IR drop 3% per rail (base aim 2.85%) | not run | |
-| About 50,000 cells, 16 SRAMs | 62,910 cells after synthesis (55,300 without buffers and ties), 75,184 after global routing, 16 SRAMs | third placement and global routing |
-| Equivalence, gate-level bench, RTL comparison, structure, crossings | all pass on the globally routed netlist (scan held at 0) | `runs/signoff-global-route.rst` |
-| Coverage 90% of lines and branches | 98.7% lines, 97.5% branches | `signoff run --only coverage,mutants`, `5477343` |
-| Mutants | 28 of 30 and 19 of 20 (control) caught | same run |
-
-Setup figures after placement, the tree and global routing are the flow's
-own, with estimated wires. Hold after the tree needed 8,171 buffers and
-global routing 4,092 more (`runs/cts-clock-gates.rst`).
+| Base clock 1.15 GHz, signed off at SS with OCV, hold also at FF | setup met at every corner in both modes (+16.8 ps at 869.6 ps); hold -6.4 ps at FF on 20 SRAM write-data pins: **missed** | sign-off run |
+| ECO clock 1.20 GHz | setup met at 833.3 ps in the flow's extracted report; no ECO yet | `make route-report`, `7bc615b` |
+| Four codes a cycle on escape-free pages (locked goal 3.98) | 3.991 | sign-off run, bench `test=workload` |
+| Flag latency at most 13 cycles after the last code is read | 9 cycles | same |
+| Setup uncertainty 3% of the period, hold 10 ps | in the SDC; `sdc` passes | sign-off run |
+| Port budgets (ingest 45%, flags 40%, strings 35%, register port 2.5 ns) | `constrained` and `sdc` pass | sign-off run |
+| Port-register skew within 41.7 ps (5% of the ECO period), no port register behind a clock gate | 28.8 ps (sign-off); own check on the tree: 20.8 ps at SS, 15.4 ps at FF, none gated | sign-off run; `make port-skew` on `6_cts.odb` |
+| Clock-pin slew at most 60 ps at TT | 96.2 ps on 31 of 10,646 pins: **missed** | sign-off run |
+| Slew at most 320 ps | 366 ps at SS on 92 pins (clock-gate test enables): **missed** | sign-off run |
+| SLVT at most 25% of cells, aim under 15% | 0.45% (335 of 75,129) | flow report after global routing, `269d8ce` |
+| Starting utilization 48% | 47.95% of the L at floorplan | floorplan stage |
+| Signals on M1 to M7, power on M8 and M9 | no signal wire above M7 (M7 670 µm) | sign-off `routing` |
+| Routing clean | 0 router violations; one VDD to VSS short on M8: **missed** | sign-off run |
+| DRC and LVS | 376 M8.S.1 and 3,400 V8.S.1-2 markers; the same short in LVS: **missed** | sign-off run |
+| Static IR drop 3% per rail (base aim 2.85%) | 20.24% on VDD, 22.51% on VSS: **missed** | sign-off run, `tests/power/ir_aim.py` |
+| Full scan, nine chains (0 to 7 on `clk_core`, 8 on `clk_reg`) | 1,250 or 1,251 flops on each core chain, 644 on chain 8; every chain shifts through | `make scan-sim` on the scan netlist |
+| About 50,000 cells, 16 SRAMs | 62,894 after synthesis, 75,129 after routing, 16 SRAMs | sign-off `size`, flow report |
+| Equivalence, gate-level bench, RTL comparison, structure, crossings | all pass (scan held at 0) | sign-off run |
+| Coverage 90% of lines and branches | 98.7% of lines, 97.5% of branches | sign-off run |
+| Mutants | 28 of 30 and 19 of 20 (control) caught; three survivors listed in `tests/bench_plan.rst` | sign-off run |
+| Workload power | 103.2 mW at TT, 74.0 mW of it in the SRAMs | sign-off `power` |
 
 The cell count is above the estimate of 50,000. Three lanes would come
 nearer (54,023 cells) but give three codes a cycle, so the block keeps four
@@ -68,8 +84,10 @@ review of the plan is `doc/design_review.rst`.
 | --- | --- |
 | `make ci` | the test command: model self-test and cases, `signoff` on the RTL and bench (lock, design, bench, coverage, mutants), the four-state reset check, the flow through global placement with the floorplan and scan check, and `signoff --early` on the placed design |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/fsst_engine/` |
-| `make cts`, `make global-route`, `make route`, `make gds` | clock tree, global and detailed routing, and GDS (the clock tree and global routing were run by hand, detailed routing and GDS not yet through) |
-| `make port-skew` | port-register skew and insertion delay of each clock on the routed database |
+| `make cts`, `make global-route`, `make route`, `make gds` | clock tree, global and detailed routing, and GDS |
+| `make route-report` | the routed design's timing with extracted wires, and its picture |
+| `make signoff` | every stage to GDS, then `signoff run` on the design and the project's own checks (scan shift, four-state reset, routed floorplan and SLVT check, port skew, IR aim); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. It takes about 3.5 hours from a clean build and runs outside CI |
+| `make port-skew` | port-register skew and insertion delay of each clock on the routed database (`PORT_SKEW_DB` names another) |
 
 `build/` may be a link to a folder outside the checkout. Each stage is
 redone only when the content of its inputs changes, and `NUM_CORES`
