@@ -21,4 +21,5 @@ write_spef $::env(BUILD_DIR)/7_route.spef
 
 # Save a picture of the routed layout
 set ::env(QT_QPA_PLATFORM) offscreen
-save_image -width 800 -display_option {Misc/Instances/Names false} $::env(BUILD_DIR)/7_route.png
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names false} $::env(BUILD_DIR)/7_route.png
