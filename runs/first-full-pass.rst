@@ -174,7 +174,19 @@ wires with no margin. Repair at global routing needs a slew margin.
 Own checks
 ----------
 
-The scan shift simulation passed on the scan netlist (all nine chains),
-the four-state reset check passed, and the port-skew check on the routed
-database is recorded in the run table. ``tests/power/ir_aim.py`` read the
+``make signoff`` then ran the project's own checks. The scan shift
+simulation passed on the scan netlist (all nine chains, 517 s), the
+four-state reset check passed, and the floorplan check passed on the routed
+database (pins, notch, macros, chains, layers, SLVT 0.45%). The port-skew
+check passed on the routed database with the flow's extraction::
+
+    PASS  clk_core at SS: insertion delay 211.7 to 251.8 ps, mean 228.7 ps over 10002 registers
+          563 port registers, worst 10.0 ps from the mean (limit 41.7 ps) at packer.mf_free\[2\]$_SDFF_PP1_
+    PASS  clk_core at FF: insertion delay 126.7 to 152.7 ps, mean 137.6 ps over 10002 registers
+          563 port registers, worst 7.1 ps from the mean (limit 41.7 ps) at packer.mf_free\[2\]$_SDFF_PP1_
+
+Sign-off reads 28.8 ps for the same registers. The project's check applies
+no OCV derate, so it reads lower, and sign-off's figure is the one held to
+the limit. The make target ended with ``make signoff: failed: signoff``,
+from the run's FAIL verdict. ``tests/power/ir_aim.py`` read the
 run's report and failed: 20.239% on VDD and 22.509% on VSS against 2.85%.

@@ -48,7 +48,7 @@ were built by the flow of `7bc615b`; `runs/signoff.csv`).
 | Flag latency at most 13 cycles after the last code is read | 9 cycles | same |
 | Setup uncertainty 3% of the period, hold 10 ps | in the SDC; `sdc` passes | sign-off run |
 | Port budgets (ingest 45%, flags 40%, strings 35%, register port 2.5 ns) | `constrained` and `sdc` pass | sign-off run |
-| Port-register skew within 41.7 ps (5% of the ECO period), no port register behind a clock gate | 28.8 ps (sign-off); own check on the tree: 20.8 ps at SS, 15.4 ps at FF, none gated | sign-off run; `make port-skew` on `6_cts.odb` |
+| Port-register skew within 41.7 ps (5% of the ECO period), no port register behind a clock gate | 28.8 ps (sign-off, with OCV); own check on the routed database: 10.0 ps at SS and 7.1 ps at FF without OCV, none of 979 port registers gated | sign-off run; `make port-skew` in `make signoff` |
 | Clock-pin slew at most 60 ps at TT | 96.2 ps on 31 of 10,646 pins: **missed** | sign-off run |
 | Slew at most 320 ps | 366 ps at SS on 92 pins (clock-gate test enables): **missed** | sign-off run |
 | SLVT at most 25% of cells, aim under 15% | 0.45% (335 of 75,129) | flow report after global routing, `269d8ce` |
