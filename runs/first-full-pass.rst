@@ -188,5 +188,6 @@ check passed on the routed database with the flow's extraction::
 Sign-off reads 28.8 ps for the same registers. The project's check applies
 no OCV derate, so it reads lower, and sign-off's figure is the one held to
 the limit. The make target ended with ``make signoff: failed: signoff``,
-from the run's FAIL verdict. ``tests/power/ir_aim.py`` read the
+from the run's FAIL verdict. ``make signoff`` of that commit did not yet
+call ``tests/power/ir_aim.py``, so it was run by hand. It read the
 run's report and failed: 20.239% on VDD and 22.509% on VSS against 2.85%.
