@@ -191,3 +191,9 @@ the limit. The make target ended with ``make signoff: failed: signoff``,
 from the run's FAIL verdict. ``make signoff`` of that commit did not yet
 call ``tests/power/ir_aim.py``, so it was run by hand. It read the
 run's report and failed: 20.239% on VDD and 22.509% on VSS against 2.85%.
+
+With ``signoff/pending`` written, ``signoff run signoff/fsst_engine.toml``
+ran again on the same build in the working checkout, where the lock and
+the record are compared too::
+
+    SIGNOFF OPEN fsst_engine (not signed off): 22 passed; open: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
