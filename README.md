@@ -23,8 +23,8 @@ The design is **not signed off**. The first full pass ran from a clean
 build folder to GDS, and `make signoff` ran every check of `signoff` on
 it: **SIGNOFF FAIL**, with 20 checks passed and seven failed (routing, IR
 drop, DRC, LVS, hold, clock slew and slew). Every miss stands in
-`signoff/pending` with its figure, and `runs/first-full-pass.rst` gives
-the cause of each. The power grid is the main fault (a VDD to VSS short on
+`signoff/pending` with its figure, so the same run now ends in **SIGNOFF
+OPEN**, and `runs/first-full-pass.rst` gives the cause of each. The power grid is the main fault (a VDD to VSS short on
 M8, 3,776 DRC markers on M8 and V8, and 20 to 22% of static drop), and its
 fix reruns every stage after the floorplan. The timing ECO to 1.20 GHz has
 not started.
