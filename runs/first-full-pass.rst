@@ -159,6 +159,23 @@ drops 20 to 22% at the SRAMs. The grid needs straps on M5 to M7 joined by
 wide via arrays, and M8 straps in the same grid as the stacks. It is built
 before placement, so the fix reruns every stage after the floorplan.
 
+The run's ``ir/VDD.voltage.csv`` shows the drop is not local: the mean
+over 164,089 supply pins is 14 mV (2.0%), but 30,874 pins lie beyond 3%,
+across the whole width of the block and worst in the west leg's upper half
+near the notch, far from the bump rows. Only 0.096 A of the rails' current
+rises through the M2 to M3 cuts of the stacks, while the M1 and M2 rails
+carry it sideways between stacks.
+
+A grid of one pdngen definition (M1 and M2 rails, M5 and M6 straps as the
+platform lays them, M7, M8 and M9 straps, with cut pitches of 0.078 um on
+V6 and 0.114 um on V8) was tried on the floorplan alone in a scratch
+folder. Streamed and checked with ``signoff run --only drc,routing`` there,
+it showed no short and no M8 or V8 marker, where the committed grid on the
+same floorplan showed the short, 162 M8.S.1 and 1,454 V8.S.1-2 markers.
+That grid puts straps on M5 to M7, which the specification excludes, so it
+is not taken. The next grid keeps the mesh on M8 and M9, defines it in one
+grid with the rails, and adds stacks.
+
 The SRAM clock pins hang on the leaf net of the nearest ungated register.
 The leaf buffer then drives the SRAM pin over a long wire: 54.6 ps of wire
 and 124 ps of slew at FF on ``lanes[0].symbol.symbol_table.macro/clk``.
