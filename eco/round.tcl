@@ -143,7 +143,12 @@ if {"setup" in $repair} {
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 {*}$repair_setup
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 3 -max_buffer_percent 3 -max_utilization 70
+# The hold margin covers what detailed routing adds to the global-route
+# estimate of a new buffer's nets (the first hold-fix run repaired to
+# +3.2 ps and read -3.9 ps routed, 7 ps apart) and the 4 to 6 ps by which
+# a block's hold reads worse in flat timing at the top.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 3 -max_utilization 70
 
 # Legalize only the new and resized cells
 # Unchanged cells are locked, so that detailed placement moves only what the
