@@ -118,21 +118,83 @@ included. A dash means the stage was not reached.
      - 3,776 (M8.S.1, V8.S.1-2) and one VDD to VSS short
      - 10,977 um2 of cells
 
+   * - second full pass, three lanes: placement
+     - ``7284a18`` (clean clone, empty build)
+     - detailed placement
+     - +23.7
+     - 0
+     - not reported
+     -
+     -
+     - 51,944 cells
+   * - second full pass: clock tree
+     - ``7284a18``
+     - clock tree with repair
+     - met
+     - 0
+     - met (1,289 delay cells)
+     -
+     -
+     - 55,867 cells
+   * - second full pass: global route
+     - ``7284a18``
+     - global route with repair
+     - met
+     - 0
+     - met (1,368 hold cells, 2.44%)
+     - 0
+     -
+     - 55,985 cells
+   * - second full pass: detailed route and extraction
+     - ``d48e3c2``
+     - detailed route, GDS
+     - +5.6
+     - 0
+     - -8.5 (8 endpoints)
+     -
+     - 0 router violations after five passes
+     - 55,985 cells
+   * - second full pass: sign-off run (``make signoff``)
+     - ``d48e3c2``
+     - complete sign-off, FAIL (slack, ir)
+     - +41.9 at 869.6 ps
+     - 0
+     - -8.5 (8 endpoints)
+     -
+     - 0 judged markers, no short
+     - 55,985 cells
+   * - hold-fix stage, 3 ps margin
+     - ``4a5a6f3``
+     - 22 hold buffers, 44 nets routed
+     - met
+     - 0
+     - -3.9 (2 endpoints, flow's extraction)
+     -
+     - 0 router violations
+     - 56,007 cells
+
 Records
 -------
 
-- ``synthesis-lanes.rst``: cell counts at ``LANES`` = 4 and 3, and why the
-  block stays at four lanes.
+- ``synthesis-lanes.rst``: cell counts at ``LANES`` = 4 and 3, and the move
+  to three lanes.
 - ``place-scan-enable.rst``: the scan enable's tree at the core period, and
   the bound that let placement meet 833.3 ps.
 - ``cts-clock-gates.rst``: clock gates, SRAM clocks and hold repair in the
   clock tree stage.
 - ``signoff-global-route.rst``: the sign-off checks that ran on the
-  globally routed database.
+  globally routed database of the four-lane design.
 - ``first-full-pass.rst``: the first pass from a clean build to GDS and
   the complete sign-off run, with the causes of each miss.
 - ``worst-paths.rst``: the worst setup and hold paths of that sign-off run.
-- ``signoff.csv``: the figures of that run, written by ``signoff run
-  --record``.
-- ``place.png``: the third placement. ``route.png``: the routed first full
-  pass, power nets hidden.
+- ``power-grid.rst``: the diagnosis of the first grid and the three grids
+  tried after it.
+- ``flow-vs-signoff.rst``: the flow's routed report against sign-off's.
+- ``second-full-pass.rst``: the three-lane pass from a clean build, its
+  sign-off run and the hold-fix stage.
+- ``signoff.csv``: the figures of the latest recorded sign-off run, written
+  by ``signoff run --record``.
+- ``place.png``: the third placement of the four-lane design.
+  ``route.png``: the routed second full pass, drawn by the route-report
+  stage (``7_route.png``) and reduced to 64 colours with ImageMagick
+  (``convert 7_route.png -colors 64 PNG8:route.png``).
