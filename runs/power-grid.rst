@@ -120,3 +120,49 @@ DRC of the grid
 
 The second pass is the judgement on the three-lane design; its figures are
 in the second pass's record.
+
+Cause of the drop left (second pass)
+------------------------------------
+
+The worst drop at each SRAM's pins in the second pass's sign-off run
+(``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of that run, largest
+drop over each macro's supply pins) splits the SRAMs into two sets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Bump site of the rail over it
+     - VDD drop
+     - VSS drop
+   * - ``lanes[1].symbol.symbol_table`` (x 94.2 to 111.0 µm)
+     - VSS (100, 125)
+     - 21.7 mV
+     - 2.8 mV
+   * - ``lanes[2].symbol.symbol_table`` (x 121.0 to 137.7 µm)
+     - VDD (125, 125)
+     - 2.2 mV
+     - 29.2 mV
+   * - ``offset_buffers.halves[0].banks[0]`` (x 107.1 to 115.4 µm)
+     - VSS (100, 25)
+     - 22.5 mV
+     - 3.3 mV
+
+An SRAM under a site of a rail drops 2 to 3 mV on that rail; one with no
+site of that rail over it drops 14 to 29 mV. Each SRAM draws 4.4 to 5.2 mW
+(6 to 7.5 mA) in the analysis. The site of the other rail nearest
+``lanes[2].symbol.symbol_table`` for VSS, (150, 125), lies in the notch and
+is left out. Current reaches such an SRAM only down the M9 straps over it,
+which no site of that rail feeds, from M8 in the logic rows above and below
+it: the M8 straps over the rails (0.27 µm pitch) and over the SRAM pins
+(0.384 µm pitch) end at each macro's halo, so M8 does not carry current
+sideways from a site over a neighbouring macro. 18 of the 28
+SRAM-and-rail pairs drop more than 10 mV, and 10 drop less than 6 mV.
+
+A fourth grid would not change this without a floorplan change: M8 and M9
+are already at their widths, and a sideways M8 bridge across a halo
+would cross the other rail's stacks. The fix that follows from the
+diagnosis is to place each SRAM under a site of each rail (a symbol table
+of 16.7 µm centred between a VDD and a VSS site 25 µm apart overlaps both
+16 µm pads), which moves the macros and needs a new floorplan and a full
+rebuild. It has not been tried.
