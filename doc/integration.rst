@@ -171,20 +171,28 @@ the notch.
 
 The static IR-drop analysis of the block feeds each rail at bump sites on
 M9. The sites lie in rows 50 µm apart from y = 25 µm, and 25 µm apart along
-a row from x = 25 µm, ``VDD`` in the odd columns and ``VSS`` in the even
-ones, so each rail has its own 50 µm array. A site in the notch is left
-out. A site's 16 µm pad feeds every strap of its rail within 8 µm of its
-centre, which gives 31 feed points for 13 ``VDD`` sites and 26 for 10
-``VSS`` sites. If your bumps or your grid above the block differ from
-this, the block's figure does not hold for your chip.
+a row from x = 25 µm, ``VDD`` and ``VSS`` in turn, so each rail has its own
+50 µm array. A site whose centre lies in the notch is left out, which leaves
+13 ``VDD`` and 10 ``VSS`` sites. Each site is a 16 µm pad joined to every M9
+strap of its rail under it, with a feed point every 2 µm of the overlap:
+233 feed points for ``VDD`` and 196 for ``VSS``. The table of sites is in
+*Specification of the FSST predicate engine*, section Power grid. If your
+bumps or your grid above the block differ from this, the block's figure
+does not hold for your chip.
 
-The SRAM powers in the analysis are 2.0 mW for each 256x64, 1.2 mW for
-each 256x32 and 0.4 mW for each 64x28 macro. The block's limit is a static
+The SRAM figures added to their Liberty power in the analysis are 2.0 mW
+for each 256x64, 1.2 mW for each 256x32 and 0.4 mW for each 64x28 macro;
+with them the SRAMs draw 4.4 to 5.2 mW each. The block's limit is a static
 drop of 3% on each rail, and the drop in the block adds to the drop in the
 chip's grid above it, so your budget for the chip grid is what is left of
-the chip's limit. The first full pass dropped 20.2% on ``VDD`` and 22.5% on
-``VSS`` against 3% (sign-off run of the first full pass), and the grid is
-being rebuilt.
+the chip's limit.
+
+The block does not meet its limit: the sign-off run of the second full pass
+read 3.21% (22.5 mV) on ``VDD`` and 4.17% (29.2 mV) on ``VSS``, both at SRAM
+supply pins. An SRAM with a site of a rail over it drops 2 to 3 mV on that
+rail, one without drops up to 29 mV. A chip grid that puts a bump of each
+rail over every SRAM of the block, or that feeds the M9 straps between the
+sites, lowers the figure; that has not been analysed.
 
 Views
 -----

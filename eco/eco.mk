@@ -15,15 +15,21 @@ $(ECO_TARGETS): private BUILD := $(ECO)
 
 .PHONY: $(ECO_TARGETS) signoff-eco
 
+# Hold margin of the ECO rounds
+# Hold does not depend on the period, and the base's hold-fix stage already
+# repaired every endpoint to 10 ps on its estimate (+2.8 ps worst once
+# routed), so a round repairs hold only where sign-off would miss it.
+ECO_HOLD_MARGIN := 0
+
 # Arguments: round, start database and SPEF without suffix
-eco_round_command = $(STAGE_ENV) ECO_ROUND=$(1) ECO_START_DB=$(2).odb ECO_START_SPEF=$(2).spef \
+eco_round_command = $(STAGE_ENV) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUND=$(1) ECO_START_DB=$(2).odb ECO_START_SPEF=$(2).spef \
   $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) eco/round.tcl \
   2>&1 | tee $(ECO)/logs/eco-round$(1).log
 
 # Round 1 starts from the signed-off base, every later round from the one before
 define eco_round
 eco-round$(1): $(if $(2),eco-round$(2),hold-fix)
-	$$(call stage,eco-round$(1),$(if $(2),$(ECO)/eco-round$(2).hash,$(ECO_BASE)/hold-fix.hash) eco/round.tcl flow/report.tcl $(SDC_FILE),$(REPAIR_DONT_USE),$(ECO)/round$(1).odb,\
+	$$(call stage,eco-round$(1),$(if $(2),$(ECO)/eco-round$(2).hash,$(ECO_BASE)/hold-fix.hash) eco/round.tcl flow/report.tcl $(SDC_FILE),$(REPAIR_DONT_USE) $(ECO_HOLD_MARGIN),$(ECO)/round$(1).odb,\
 	  $$(call eco_round_command,$(1),$(if $(2),$(ECO)/round$(2),$(ECO_BASE)/8_hold_fix)))
 endef
 
