@@ -68,12 +68,56 @@ Setup at SS was +41.9 ps at 869.6 ps in sign-off, and the flow's routed
 report read the same +41.9 ps (``runs/flow-vs-signoff.rst``).
 
 Hold: the SRAM clock buffer of ``lanes[0].symbol.symbol_table`` ends a long
-wire from the tree (55.1 ps at FF), so the SRAM is clocked late. The new
-``hold-fix`` stage (commit ``4a5a6f3``) inserted 22 hold buffers (0.04% of
-cells touched) and routed the 44 changed nets to 0 violations in 5,611 s.
-Its extracted report still reads hold -3.9 ps at FF on 2 endpoints (from
--8.5 ps on 8), with setup unchanged; a second hold round is needed, and
-the database has not been signed off.
+wire from the tree (55.1 ps at FF), so the SRAM is clocked late. The
+``hold-fix`` stage repairs hold on the routed database (``eco/round.tcl``
+with setup left alone, changed nets routed, fill redone, extraction).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold-fix run
+     - Margin
+     - Added
+     - Nets routed
+     - Detailed route
+     - Hold at FF, routed
+   * - ``4a5a6f3``
+     - 3 ps
+     - 22
+     - 44
+     - 5,611 s for the stage, 0 violations
+     - -3.9 ps, 2 endpoints
+   * - ``c364a34``
+     - 10 ps
+     - 540 (the resizer reports ``Inserted 94 hold buffers``; the stage
+       counts 540 new instances)
+     - 1,078
+     - 5,755 s for the stage (router 88 min: 2,700, 1,866, 1,854, 32, 8,
+       8, 0 violations), 0 violations
+     - +2.8 ps worst, 0 endpoints fail
+
+The first run repaired to +3.2 ps on the global-route estimate of the new
+nets and read -3.9 ps once routed, 7 ps apart, so the margin went to
+10 ps, which also covers the 4 to 6 ps that a block's hold can lose in flat
+timing at the top. The second run's log::
+
+    Round 1 start          setup at SS WNS     0.0 ps TNS       0.0 ps (0 endpoints), hold at FF WNS   -8.5 ps (8 endpoints)
+    [INFO RSZ-0046] Found 564 endpoints with hold violations.
+    Round 1 routed         setup at SS WNS     0.0 ps TNS       0.0 ps (0 endpoints), hold at FF WNS    0.0 ps (0 endpoints)
+    Round 1: added 540, removed 0, resized 0, moved 0 of 56525 cells; touched 0.96 %, SLVT 0.56 %
+    Hold cells 1908 (3.38 %), of which delay cells 1365
+
+A timing run on its database and SPEF (both corners, ``scan_en`` and
+``test_mode`` at 0 for setup) read setup +5.9 ps at 833.3 ps and hold
++2.8 ps at FF, at ``lanes[0].symbol.symbol_table.macro/wd_in[63]``; the next
+endpoints hold by 7.6 ps and more. That one pin holds by less than the 4 to
+6 ps of the top-level allowance.
+
+Even for a few nets, the router's first pass visits the whole block (25
+minutes at 8 threads), and its rip-up leaves 1,800 to 2,700 violations that
+later passes clear. Removing and re-placing the fill gives the same fill
+cells at the same places (checked on the routed database), so the fill is
+not their cause.
 
 IR: the drop is now at SRAM pin nodes; cells stay below 2.85% except near
 them. This is the third grid built from a diagnosis (``runs/power-grid.rst``),

@@ -343,14 +343,19 @@ def clock_root(iterm):
     return None
 
 
+# A link may pass through buffers and the kit's delay cells (HB*), which the
+# hold repair puts on scan links; an inverter or any other cell breaks it.
+LINK_CELLS = ("BUF", "HB")
+
+
 def traces_to(net, target):
-    for _ in range(8):
+    for _ in range(32):
         if net is None or target is None:
             return False
         if net.getName() == target.getName():
             return True
         driver = next((t for t in net.getITerms() if t.isOutputSignal()), None)
-        if driver is None or not driver.getInst().getMaster().getName().startswith("BUF"):
+        if driver is None or not driver.getInst().getMaster().getName().startswith(LINK_CELLS):
             return False
         net = driver.getInst().findITerm("A").getNet()
     return False
