@@ -227,3 +227,26 @@ port-register skew was 24.9 ps against 41.7 ps, routed setup +41.9 ps at
      - The report reads the SPEF for each corner and prints signed
        functional slack, which then equals sign-off's.
      - *Flow timing against sign-off*
+   * - 27
+     - The routed base missed hold at FF by 8.5 ps on 8 SRAM write-data pins:
+       the SRAM's clock buffer ends a long wire, and detailed wires read
+       7 ps worse than the global-route estimate of repaired nets.
+     - serious
+     - A scripted ``hold-fix`` stage on the routed database repairs hold with
+       a 10 ps margin and routes the changed nets; worst hold +2.8 ps.
+     - ``slack`` of the base and ECO sign-off runs; *Second full pass*
+   * - 28
+     - The routed chain check stopped its trace at the hold repair's delay
+       cells and failed 640 good scan links.
+     - minor
+     - The trace passes through buffers and delay cells; a swapped pair of
+       flops still fails it.
+     - ``make check-routed``, ``make scan-sim``
+   * - 29
+     - An SRAM with no supply site of a rail over it drops 14 to 29 mV on
+       that rail, since M8 ends at each macro's halo: 3.21% on VDD and
+       4.17% on VSS in the base, 3.31% and 4.29% in the ECO revision.
+     - serious
+     - Open: the fix that follows is a floorplan with each SRAM under a site
+       of each rail, which needs a full rebuild and has not been tried.
+     - ``ir`` of both sign-off runs; *Power grid trials of the second pass*

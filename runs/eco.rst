@@ -1,0 +1,108 @@
+Timing ECO to 1.20 GHz
+======================
+
+``make eco NUM_CORES=8`` ran at commit ``1858a91`` on the base database of
+the hold-fix stage (``c364a34``), in the second pass's build folder. The
+rounds are ``eco/round.tcl`` run as the stages ``eco-round1`` and
+``eco-round2`` (``eco/eco.mk``), each on the previous round's database
+under ``build/fsst_engine_eco/``; the base folder is read and never written.
+
+Each round times the extracted database at 833.3 ps with the sign-off
+constraints (SS with 5% OCV for setup, ``scan_en`` and ``test_mode`` held
+at 0; FF for hold with both free), then repairs setup by threshold voltage
+and size with a 3 ps margin and hold where it is missed (no margin, since
+the base's hold-fix stage repaired every endpoint to 10 ps), legalizes only
+the cells it changed, and routes the nets whose pins changed.
+
+Before the rounds
+-----------------
+
+The base at 833.3 ps in sign-off's terms: setup +5.9 ps at SS and hold
++2.8 ps at FF (a timing run on the hold-fix database and its SPEF), so no
+endpoint missed at the ECO period before any change. The base was
+implemented against 833.3 ps from synthesis on, and signed off at 869.6 ps.
+
+Rounds
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Added
+     - Removed
+     - Resized
+     - Moved
+     - Touched, running
+     - Setup WNS / TNS at SS
+     - Hold WNS at FF
+     - SLVT
+     - Stage time
+   * - before (base)
+     -
+     -
+     -
+     -
+     -
+     - +5.9 ps / 0
+     - +2.8 ps
+     - 0.56%
+     -
+   * - 1
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0.00%
+     - met / 0
+     - met
+     - 0.56%
+     - 297 s
+   * - 2
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0.00%
+     - met / 0
+     - met
+     - 0.56%
+     - 295 s
+
+The tool's lines of round 1 (round 2 reads the same)::
+
+    Round 1 start          setup at SS WNS     0.0 ps TNS       0.0 ps (0 endpoints), hold at FF WNS    0.0 ps (0 endpoints)
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0033] No hold violations found.
+    Nets rerouted: 0, of which 0 still had wires
+    Round 1 routed         setup at SS WNS     0.0 ps TNS       0.0 ps (0 endpoints), hold at FF WNS    0.0 ps (0 endpoints)
+    Round 1: added 0, removed 0, resized 0, moved 0 of 56525 cells; touched 0.00 %, SLVT 0.56 %
+
+The round's summary line clips WNS at 0, so a met round reads 0.0 ps; the
+positive slacks are those of sign-off below. No round changed a cell, so
+neither ran the router, and the ECO revision's database equals the base's.
+Equivalence of each round to the frozen netlist was not run round by round;
+sign-off's ``equiv`` and ``frozen`` checks on the final round pass.
+
+Sign-off of the ECO revision
+----------------------------
+
+``make signoff-eco NUM_CORES=8`` (commit ``e6ebd77`` for the own checks):
+``SIGNOFF FAIL``, 27 passed, ``ir`` failed, and ``record`` failed for want
+of a row in ``runs/signoff.csv`` (renewed by the recorded run in
+``runs/README.rst``). From sign-off's report::
+
+    setup/func/SS   0.00591 ns (at least 0), ingest.held_valid$_SDFF_PP0_/QN to ingest.page_strings_h1[8]$_SDFFE_PP0P_/D
+    hold/func/FF    0.002811 ns (at least 0), ingest.table_symbol[63]$_DFF_P_/QN to lanes[0].symbol.symbol_table.macro/wd_in[63]
+    fail drop/VDD: 3.3076 % (at most 3), 23.2 mV at offset_buffers.halves[0].banks[0].memory.macro (111.262, 23.328)
+    fail drop/VSS: 4.2887 % (at most 3), 30 mV at lanes[2].symbol.symbol_table.macro (129.32, 130.944)
+    figures: ... power_mw=93.764 period_ns=0.8333 setup_slack_ns=0.00591 hold_slack_ns=0.002811 ... touched_cells_pct=0
+
+``frozen`` (10 of 10), ``slack``, ``electrical``, ``clocks``, ``routing``,
+``drc``, ``lvs`` and ``equiv`` pass. The own checks on the ECO database:
+scan shift through all nine chains, routed floorplan and chains, port skew
+at SS and FF pass; the IR aim fails (3.31% and 4.29% against 2.85%).
+
+The IR miss is the base's grid, frozen for the ECO, at the ECO's higher
+workload power (93.8 mW against 90.8 mW); its cause is in
+``power-grid.rst``.
