@@ -30,10 +30,13 @@ GDS differ.
        the flow builds.
    * - ECO
      - 833.3 ps (1.20 GHz)
-     - Once the 9.6 Gb/s bin is qualified. It is the base database after a
-       timing ECO that resizes cells, swaps threshold voltages and adds
-       buffers. At most 4% of the standard cells are touched, and the clock
-       tree is not.
+     - Once the 9.6 Gb/s bin is qualified. It is the base database after the
+       timing ECO rounds, which may resize cells, swap threshold voltages and
+       add buffers on at most 4% of the standard cells, and never touch the
+       clock tree. In release 1.0 the base already met 833.3 ps in
+       sign-off's terms (setup +5.9 ps at SS, hold +2.8 ps at FF), so both
+       rounds changed no cell and the ECO database equals the base's; only
+       its timing views and constraints are written at 833.3 ps.
 
 ``clk_reg`` runs at 200 MHz in both. Do not mix the views of the two
 revisions: the ECO's Liberty model only holds for the ECO's netlist and
@@ -113,9 +116,37 @@ The Liberty models give each clock's insertion delay at their corner as its
 minimum and maximum clock tree path. The project's own check,
 ``make port-skew``, reads the insertion delay of every register and the
 distance of each port register from the mean at SS and FF, against 41.7 ps
-(5% of 833.3 ps). Neither figure has been measured yet on the database that
-you receive: take them from the views and from ``make port-skew`` of your
-revision.
+(5% of 833.3 ps). On the release databases (both revisions share the tree)
+it read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion delay, registers
+     - Mean
+   * - ``clk_core``
+     - SS
+     - 212.4 to 243.2 ps (9,497 registers)
+     - 231.3 ps
+   * - ``clk_core``
+     - FF
+     - 127.1 to 146.3 ps
+     - 139.3 ps
+   * - ``clk_reg``
+     - SS
+     - 87.5 to 88.7 ps (644 registers)
+     - 88.3 ps
+   * - ``clk_reg``
+     - FF
+     - 53.6 to 54.4 ps
+     - 54.1 ps
+
+These figures start at the clock port. Sign-off counts the clock port's
+driving cell as well, and read the port-register skew of ``clk_core`` as
+21.7 ps at SS, 22.1 ps at TT and 23.7 ps at FF (limit 43.5 ps in the base,
+41.7 ps in the ECO revision); no port register sits behind a clock gate.
 
 Both resets are active low and asynchronous at the pin. Each enters only
 its own domain's three-flop synchronizer. Hold each reset low for at least
@@ -241,13 +272,14 @@ Estimates and open items
 
 - The SRAMs have only typical timing views. Their delays are derated by 10%
   each way in place of 5%, and every figure that passes through an SRAM is
-  an estimate.
-- The three-lane outline replaces the four-lane one. The outline, pin
-  positions and supply sites above are those of the specification and will
-  change with it.
-- Neither revision passes sign-off yet, and the ECO revision has not been
-  through it.
-- The insertion delay, port-register skew and IR drop of the delivered
-  databases are not measured yet.
+  an estimate. Their power is the Liberty figure plus the specification's
+  macro figure, so the IR drop is an estimate too.
+- Neither revision is signed off: both miss the static IR-drop limit of 3%
+  (section Power), and every other sign-off check passes on both.
+- One SRAM write-data pin (``lanes[0].symbol.symbol_table``, ``wd_in[63]``)
+  holds by 2.8 ps at FF, less than the 4 to 6 ps by which a block's hold can
+  read worse in flat timing at the top. Time hold across the block's
+  boundary flat, or allow for it.
 - The abstract is rectangular. It carries no rectilinear outline for the
   notch.
+- The models carry no OCV derate, and both SPEF files hold one extraction.

@@ -173,6 +173,43 @@ included. A dash means the stage was not reached.
      - 0 router violations
      - 56,007 cells
 
+   * - hold-fix stage, 10 ps margin
+     - ``c364a34``
+     - 540 instances added, 1,078 nets routed
+     - +5.9
+     - 0
+     - +2.8
+     -
+     - 0 router violations
+     - 56,525 cells
+   * - ECO rounds 1 and 2 (``make eco``)
+     - ``1858a91``
+     - no cell changed
+     - +5.9
+     - 0
+     - +2.8
+     -
+     -
+     - 56,525 cells
+   * - base sign-off (``make signoff-base SIGNOFF_ARGS=--record``)
+     - ``efe10b9``
+     - SIGNOFF OPEN, ``ir`` open
+     - +38.5 at 869.6 ps
+     - 0
+     - +2.8
+     -
+     - 0 judged markers, no short
+     - 56,525 cells
+   * - ECO sign-off (``make signoff-eco SIGNOFF_ARGS=--record``)
+     - ``efe10b9``
+     - SIGNOFF OPEN, ``ir`` open
+     - +5.9 at 833.3 ps
+     - 0
+     - +2.8
+     -
+     - 0 judged markers, no short
+     - 56,525 cells
+
 Records
 -------
 
@@ -192,6 +229,9 @@ Records
 - ``flow-vs-signoff.rst``: the flow's routed report against sign-off's.
 - ``second-full-pass.rst``: the three-lane pass from a clean build, its
   sign-off run and the hold-fix stage.
+- ``eco.rst``: the timing ECO rounds and the ECO revision's sign-off.
+- ``release-1.0.rst``: how the release databases were built, and the
+  verdicts of both revisions.
 - ``signoff.csv``: the figures of the latest recorded sign-off run, written
   by ``signoff run --record``.
 - ``place.png``: the third placement of the four-lane design.

@@ -1,0 +1,90 @@
+Release 1.0 build
+=================
+
+Both revisions of release 1.0 come from one build folder that began empty
+in a clean clone, with ``NUM_CORES=8`` throughout. The build ran in steps,
+each a ``make`` target of the checkout at the commit named; every stage
+whose inputs had not changed was kept by its content hash, and every stage
+whose inputs had changed was redone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Commit
+     - Stages run
+     - Time
+     - Result
+   * - ``make signoff SIGNOFF_ARGS=--record`` in a clean clone, empty build
+     - ``7284a18``, fast-forwarded to ``d48e3c2`` before routing
+     - synthesis to detailed route, route report, GDS, base sign-off
+     - about 3 h (detailed route 8,390 s)
+     - second full pass (``second-full-pass.rst``): SIGNOFF FAIL on hold
+       and IR
+   * - ``make hold-fix``
+     - ``4a5a6f3``
+     - hold-fix (3 ps margin)
+     - 5,611 s
+     - hold -3.9 ps on 2 endpoints, superseded
+   * - ``make hold-fix``
+     - ``c364a34``
+     - hold-fix (10 ps margin); every earlier stage kept
+     - 5,755 s
+     - 540 instances added, routed clean, hold +2.8 ps
+   * - ``make eco``
+     - ``1858a91``
+     - ECO rounds 1 and 2
+     - 592 s
+     - no cell changed (``eco.rst``)
+   * - ``make signoff-base SIGNOFF_ARGS=--record``
+     - ``efe10b9``
+     - GDS, base sign-off, own checks
+     - 31 min (sign-off about 18 min)
+     - SIGNOFF OPEN, 26 passed, ``ir`` open; own checks pass except the IR
+       aim
+   * - ``make signoff-eco SIGNOFF_ARGS=--record``, beside the base's
+     - ``efe10b9``
+     - ECO GDS, ECO sign-off, own checks
+     - 31 min
+     - SIGNOFF OPEN, 27 passed, ``ir`` open; own checks pass except the IR
+       aim
+   * - ``make views``
+     - ``8c0525d``
+     - views of both revisions
+     - 271 s
+     - written, and each compared with its database (PASS)
+
+From an empty folder the steps that the release keeps add up to about
+5 h 20 min (the second pass's stages to the route report 9,470 s, one
+hold-fix run 5,755 s, ECO 592 s, both sign-offs side by side 31 min, views
+271 s), and the build ran in steps. A single
+``make signoff`` runs the same stages in one go; it has not been run in one
+go on these commits.
+
+Sign-off verdicts
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``signoff run``
+     - Open
+     - Own checks
+   * - base, 869.6 ps
+     - SIGNOFF OPEN, 26 passed
+     - ``ir``: drop/VDD 3.2106%, drop/VSS 4.1679% (at most 3)
+     - scan shift (9 chains), four-state reset, routed floorplan and SLVT,
+       port skew at SS and FF pass; IR aim fails (3.211%, 4.168% against
+       2.85%)
+   * - ECO, 833.3 ps
+     - SIGNOFF OPEN, 27 passed (``frozen`` included)
+     - ``ir``: drop/VDD 3.3076%, drop/VSS 4.2887%
+     - the same checks pass on the ECO database; IR aim fails (3.308%,
+       4.289%)
+
+``runs/signoff.csv`` holds the figures of both recorded runs. The
+``--release`` runs of both configurations are in the section below.
+
+Release runs
+------------

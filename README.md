@@ -12,56 +12,80 @@ L-shaped outline, for sign-off at 1.15 GHz and a timing ECO to 1.20 GHz.
 
 ![Routed layout](runs/route.png)
 
-The picture is the routed design of the second full pass
-(`runs/second-full-pass.rst`), power nets hidden: the page and offset
-buffers along the south edge, the three lanes' symbol and length tables in
-the west leg's upper half, and the notch at the northeast corner.
+The picture is the routed design of the second full pass, drawn by its
+route-report stage before the hold-fix stage added 540 hold cells, power
+nets hidden: the page and offset buffers along the south edge, the three
+lanes' symbol and length tables in the west leg's upper half, and the notch
+at the northeast corner.
 
-## Status
+## Release 1.0
 
-The design is **not signed off**. The second full pass ran from an empty
-build folder in a clean clone to GDS, and `signoff` on its routed database
-gave **SIGNOFF FAIL** with 25 checks passed and two failed: hold at FF
-(-8.5 ps on 8 SRAM write-data pins) and static IR drop (3.21% on VDD,
-4.17% on VSS against 3%). Routing, DRC and LVS are clean. A scripted
-`hold-fix` stage on the routed database added 22 hold buffers and routed
-clean, but its own extracted report still reads hold -3.9 ps at FF on 2
-endpoints (was -8.5 ps on 8), and its database has not been signed off. The IR miss
-stands in `signoff/pending` after three grids, each chosen from a diagnosis
-(`runs/power-grid.rst`). The timing ECO to 1.20 GHz, its sign-off and the
-hand-off views are scripted (`eco/`, `flow/views.mk`) but have not run on
-this design, and release 1.0 is not made.
+Release 1.0 is the commit that carries this section (tag `v1.0`). It
+delivers two revisions of one routed database: the **base** at 869.6 ps
+(1.15 GHz) and the **ECO** revision at 833.3 ps (1.20 GHz). Their
+databases were built by the flow of `c364a34` (hold-fix stage) and
+`1858a91` (ECO rounds) and signed off at `efe10b9`
+(`runs/release-1.0.rst`).
 
-**RTL freeze** is re-declared at commit `7f3f00a` (`LANES` = 3, pending
-count and queue pointers re-encoded). The outline is fixed in the floorplan
-script: box 233.280 x 155.520 µm (36,279.7 µm²), notch 93.312 x 77.760 µm
-at the northeast corner, L 29,023.8 µm², 48.10% utilization
+**Neither revision is signed off.** `signoff` gives **SIGNOFF OPEN** for
+both: every check passes (26 on the base, 27 on the ECO revision, with
+`frozen`) except static IR drop, which stays open in `signoff/pending`:
+3.21% on VDD and 4.17% on VSS in the base, 3.31% and 4.29% in the ECO
+revision, against 3%. The drop is at SRAMs that have no supply site of that
+rail over them; three grids, each chosen from a diagnosis, did not close
+it, and the fix that follows (a floorplan with each SRAM under a site of
+each rail) needs a full rebuild and has not been tried
+(`runs/power-grid.rst`). The `--release` runs fail on that open item. All
+own checks pass on both databases except the IR aim.
+
+The base already met 833.3 ps in sign-off's terms (setup +5.9 ps, hold
++2.8 ps), so both ECO rounds changed no cell (`runs/eco.rst`): the ECO
+revision is the base database with its own timing views and constraints.
+
+**RTL freeze** is at commit `7f3f00a` (`LANES` = 3, pending count and
+queue pointers re-encoded). The outline is fixed in the floorplan script:
+box 233.280 x 155.520 µm (36,279.7 µm²), notch 93.312 x 77.760 µm at the
+northeast corner, L 29,023.8 µm², 48.10% utilization
 (`doc/specification.rst`, Outline).
 
-Unless a row says otherwise, figures come from the sign-off run of the
-second full pass (flow of `d48e3c2`, `runs/signoff.csv`).
+Runs: **B** is `make signoff-base SIGNOFF_ARGS=--record` and **E** is
+`make signoff-eco SIGNOFF_ARGS=--record`, both at `efe10b9` on the release
+databases (`runs/signoff.csv`); **G** is the global-route stage of the
+second full pass (`d48e3c2`); **H** the hold-fix stage (`c364a34`).
 
-| Target (specification) | Measured | Source |
-| --- | --- | --- |
-| Base clock 1.15 GHz, signed off at SS with OCV, hold also at FF | setup +41.9 ps at 869.6 ps; hold -8.5 ps at FF on 8 SRAM pins: **missed** before `hold-fix` | sign-off run |
-| ECO clock 1.20 GHz | routed setup +5.6 ps at 833.3 ps in the flow's report; ECO not run | `make route-report`, `d48e3c2` |
-| Three codes a cycle on escape-free pages (goal 2.98) | 2.994 | sign-off bench `test=workload` |
-| Flag latency at most 13 cycles | 9 cycles | same |
-| Port budgets and SDC | `constrained` and `sdc` pass | sign-off run |
-| Port-register skew within 41.7 ps, no port register behind a clock gate | 24.9 ps | sign-off run |
-| Clock-pin slew at most 60 ps at TT | passes (`clocks`), 31.0 ps | sign-off run |
-| Slew, load and fanout | `electrical` passes | sign-off run |
-| SLVT at most 25%, aim under 15% | 0.57% (318 of 55,985) | global-route report |
-| Starting utilization 48% | 48.10% of the L | floorplan stage |
-| Signals on M1 to M7, power on M8 and M9 | passes (M7 824 µm of signal wire, none above) | sign-off `routing` |
-| Routing, DRC and LVS | 0 router violations, no short, 0 judged DRC markers, LVS passes | sign-off run |
-| Static IR drop 3% per rail (aim 2.85%) | 3.21% VDD, 4.17% VSS at SRAM pins: **missed** | sign-off run |
-| Hold cells under 5% of cells | 1,368 (2.44%), was 12,196 | global-route report |
-| About 50,000 cells, 14 SRAMs | 54,278 after synthesis, 55,985 placed | sign-off `size` |
-| Equivalence, gate-level bench, RTL comparison, crossings | pass | sign-off run |
-| Coverage 90% of lines and branches | 98.7% and 97.5% | sign-off run |
-| Mutants | 28 of 30 and 19 of 20 caught; three survivors listed in `tests/bench_plan.rst` | sign-off run |
-| Workload power | 90.8 mW at TT, 65.1 mW in the SRAMs | sign-off `power` |
+| Target (specification) | Base, 869.6 ps | ECO, 833.3 ps | Run |
+| --- | --- | --- | --- |
+| Clock, setup at SS with 5% OCV | +38.5 ps | +5.9 ps | B, E |
+| Hold at FF (and shift) | +2.8 ps | +2.8 ps | B, E |
+| Static IR drop at most 3% per rail | 3.21% VDD, 4.17% VSS: **open** | 3.31% VDD, 4.29% VSS: **open** | B, E |
+| IR aim 2.85% (own check) | **fails** | **fails** | B, E |
+| Touched cells at most 4%, frozen tree, grid, pins, placement | | 0%, `frozen` passes | E |
+| Three codes a cycle on escape-free pages (goal 2.98) | 2.994 | 2.994 | B, E |
+| Flag latency at most 13 cycles | 9 | 9 | B, E |
+| Port budgets and SDC | `constrained`, `sdc` pass | pass | B, E |
+| Port-register skew, no port register behind a clock gate | 23.7 ps (limit 43.5) | 23.7 ps (limit 41.7) | B, E; `make port-skew` |
+| Clock-pin slew at most 60 ps at TT | 31.0 ps | 31.0 ps | B, E |
+| Slew, load and fanout | `electrical` passes, worst slew 298 ps of 320 | passes | B, E |
+| SLVT at most 25% (aim under 15%) | 0.56% (318 of 56,525) | 0.56% | H; `make check-routed` |
+| Starting utilization 48% | 48.10% of the L | same | floorplan stage |
+| Signals on M1 to M7, power on M8 and M9 | 0 nets above M7 | same | B, E (`routing`) |
+| Routing, DRC, LVS | no short, 0 judged markers, LVS passes | same | B, E |
+| Hold cells under 5% of cells | 1,908 (3.38%) | 1,908 | H |
+| About 50,000 cells, 14 SRAMs | 54,278 after synthesis, 56,525 routed | same | B, H |
+| Equivalence, gate-level bench, RTL comparison, crossings | pass | pass | B, E |
+| Coverage 90% of lines and branches | 98.7%, 97.5% | same | B, E |
+| Mutants | pass; three survivors listed in `tests/bench_plan.rst` | same | B, E |
+| Workload power | 90.9 mW at TT | 93.8 mW | B, E |
+| Scan shift through all nine chains, four-state reset | pass | scan shift passes | B, E (own checks) |
+| Views: GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC | written, compared with the database | written, compared | `make views` at `8c0525d` |
+
+Open and known weak points, besides IR: the worst hold pin
+(`lanes[0].symbol.symbol_table` `wd_in[63]`) holds by 2.8 ps at FF, less
+than the 4 to 6 ps that flat timing at the top can lose; the SRAMs have
+typical-only views, so every SRAM path and the IR figure are estimates;
+`make signoff` has not been run in one go from an empty folder on the
+release commits (the release build ran in steps, `runs/release-1.0.rst`).
+The hand-off is described in `doc/integration.rst`.
 
 ## Using it
 
@@ -76,8 +100,9 @@ review of the plan is `doc/design_review.rst`.
 | `make cts`, `make global-route`, `make route`, `make gds` | clock tree, global and detailed routing, and GDS |
 | `make route-report` | the routed design's timing with extracted wires, and its picture |
 | `make signoff-base` | every stage to the hold-fix stage and GDS, then `signoff run` on the base and the own checks (scan shift, four-state reset, routed floorplan and SLVT check, port skew, IR aim); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make eco`, `make signoff-eco`, `make views` | the timing ECO rounds, the ECO revision's sign-off and own checks, and the hand-off views of both revisions (not yet run on this design) |
-| `make signoff` | `signoff-base`, `signoff-eco` and `views`; about four hours from a clean build, outside CI |
+| `make hold-fix` | the base's hold repair on the routed database, its routing and extraction |
+| `make eco`, `make signoff-eco`, `make views` | the timing ECO rounds, the ECO revision's sign-off and own checks, and the hand-off views of both revisions under `build/views/` |
+| `make signoff` | `signoff-base`, `signoff-eco` and `views`; about five and a half hours from an empty build folder at 8 threads, outside CI |
 | `make port-skew` | port-register skew and insertion delay of each clock on the routed database (`PORT_SKEW_DB` names another) |
 
 `build/` may be a link to a folder outside the checkout. Each stage is
