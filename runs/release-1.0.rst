@@ -88,3 +88,16 @@ Sign-off verdicts
 
 Release runs
 ------------
+
+``signoff run signoff/fsst_engine.toml --release`` and ``signoff run
+signoff/fsst_engine_eco.toml --release`` ran side by side at ``8c0525d``
+on the release databases, each with its own ``--out``::
+
+    SIGNOFF FAIL fsst_engine (not signed off): 27 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL fsst_engine_eco (not signed off): 28 passed; failed: ir; not applicable: lock, antenna, rebuilt, levels, faults
+
+Under ``--release`` an open item fails, so ``ir`` is the only failure of
+each; ``record`` passes against the committed ``runs/signoff.csv``. The
+clone lies outside the project's parent folder, so ``lock`` has nothing to
+compare there; ``signoff run signoff/fsst_engine.toml --only lock`` in the
+working checkout passed (2 of 2).
