@@ -178,6 +178,7 @@ check-floorplan: place
 # Checks of the RTL, the bench and the placed design
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT    := $(BUILD)/../signoff
+SIGNOFF_JOBS   ?= $(NUM_CORES)
 
 .PHONY: ci model bench xcheck early port-skew
 
@@ -226,7 +227,7 @@ check-routed: hold-fix
 
 signoff-base: gds hold-fix
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory scan-sim || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
 	$(MAKE) --no-print-directory check-routed || failed="$$failed check-routed"; \
@@ -236,12 +237,22 @@ signoff-base: gds hold-fix
 	echo "make signoff-base: every check passed"
 
 # Build and sign off both revisions, and write their hand-off views
-# Each part runs even when one before it fails, and the target fails if
-# any did.
+# The base is built first. Its sign-off then runs beside the ECO rounds and
+# the ECO's sign-off, each sign-off on SIGNOFF_SIDE_JOBS cores, so that the
+# two together stay inside the machine's 15 cores; each writes its own log
+# and both logs are printed when both have ended. Each part runs even when
+# the other fails, and the target fails if any did.
+SIGNOFF_SIDE_JOBS ?= 7
+
 signoff:
-	@failed=""; \
-	$(MAKE) --no-print-directory signoff-base || failed="$$failed base"; \
-	$(MAKE) --no-print-directory signoff-eco || failed="$$failed eco"; \
+	@$(MAKE) --no-print-directory gds hold-fix || { echo "make signoff: failed: base build"; exit 1; }; \
+	failed=""; \
+	echo "make signoff: base sign-off and ECO side by side, logs $(BUILD_DIR)/logs/signoff-base.log and signoff-eco.log"; \
+	$(MAKE) --no-print-directory signoff-base SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) > $(BUILD)/logs/signoff-base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory signoff-eco SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) > $(BUILD)/logs/signoff-eco.log 2>&1 & eco=$$!; \
+	wait $$base || failed="$$failed base"; \
+	wait $$eco || failed="$$failed eco"; \
+	for part in base eco; do echo "==== make signoff-$$part"; cat $(BUILD)/logs/signoff-$$part.log; done; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: both revisions signed off and their views written"

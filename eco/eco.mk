@@ -55,7 +55,7 @@ eco-gds: eco
 # ECO changes neither.
 signoff-eco: eco-gds
 	@failed=""; \
-	signoff run signoff/$(DESIGN)_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/eco || failed="$$failed signoff"; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/eco || failed="$$failed signoff"; \
 	BUILD_DIR=$(ECO) bash tests/scan/run.sh $(ECO)/7_route.odb $(ECO_BASE)/scan_chains_cts.txt || failed="$$failed scan-sim"; \
 	$(STAGE_ENV) $(OPENROAD) -no_init -no_splash -exit -python tests/floorplan/check_floorplan.py \
 	  $(ECO)/7_route.odb $(ECO_BASE)/2_floorplan.odb flow/config.mk $(ECO_BASE)/scan_chains_cts.txt || failed="$$failed check-routed"; \

@@ -102,7 +102,7 @@ review of the plan is `doc/design_review.rst`.
 | `make signoff-base` | every stage to the hold-fix stage and GDS, then `signoff run` on the base and the own checks (scan shift, four-state reset, routed floorplan and SLVT check, port skew, IR aim); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make hold-fix` | the base's hold repair on the routed database, its routing and extraction |
 | `make eco`, `make signoff-eco`, `make views` | the timing ECO rounds, the ECO revision's sign-off and own checks, and the hand-off views of both revisions under `build/views/` |
-| `make signoff` | `signoff-base`, `signoff-eco` and `views`; about five and a half hours from an empty build folder at 8 threads, outside CI |
+| `make signoff` | builds the base, then runs `signoff-base` beside `signoff-eco` (7 sign-off cores each, logs in `build/fsst_engine/logs/`), then `views`; about five hours from an empty build folder at 8 threads, outside CI |
 | `make port-skew` | port-register skew and insertion delay of each clock on the routed database (`PORT_SKEW_DB` names another) |
 
 `build/` may be a link to a folder outside the checkout. Each stage is
