@@ -166,3 +166,52 @@ diagnosis is to place each SRAM under a site of each rail (a symbol table
 of 16.7 µm centred between a VDD and a VSS site 25 µm apart overlaps both
 16 µm pads), which moves the macros and needs a new floorplan and a full
 rebuild. It has not been tried.
+
+Staggered bump map (analysis on the release database)
+-----------------------------------------------------
+
+A bump map of the same density with the two rails staggered from row to
+row (``VDD`` and ``VSS`` swap places in each second row, so every site
+column carries both rails) was tried on the release 1.0 base database,
+which the map does not change. The feed points came from
+``tests/power/bump_sources.py --stagger`` (12 ``VDD`` and 11 ``VSS`` sites,
+214 and 212 feed points), and ``signoff run --only power,ir`` read:
+
+.. code-block:: text
+
+   fail drop/VDD: 3.0203 % (at most 3), 21.1 mV at offset_buffers.halves[0].banks[0].memory.macro (111.262, 23.328)
+   fail drop/VSS: 3.428 % (at most 3), 24 mV at lanes[2].symbol.symbol_table.macro (129.32, 130.944)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bump map
+     - VDD
+     - VSS
+   * - aligned rows (the specification's contract)
+     - 3.21% (22.5 mV)
+     - 4.17% (29.2 mV)
+   * - staggered rows
+     - 3.02% (21.1 mV)
+     - 3.43% (24.0 mV)
+
+The worst drop over each SRAM's supply pins (``ir/VDD.voltage.csv`` and
+``ir/VSS.voltage.csv`` of the trial) shows why it is not enough. With a
+staggered map each SRAM row still has sites of one rail only in the site
+row over it, and the other rail's site of that column lies 50 µm away.
+The page buffers that had both rails at 2 to 3 mV now drop 10 to 13 mV on
+one of them, while the lane SRAMs improve by 4 to 10 mV. Eleven of the 14
+SRAMs still drop more than 10 mV on one rail. The map stays as the
+specification states it.
+
+Both trials point at the same cause: no layer carries current sideways
+across a row of SRAMs. M9 runs north to south, and the M8 straps over the
+SRAM pins end at each macro's halo, where the channel rows' own M8 straps
+(0.27 µm pitch) take their place at other heights. A grid whose M8 lines
+over the SRAM pins run through the channels from macro to macro would let
+each SRAM draw from the sites over its neighbours. About 55 lines of
+0.3 µm on each rail over a 42 µm macro give roughly 0.6 ohm across 25 µm
+at sign-off's 0.4 ohm a square, a few millivolts at 7 mA. The channel
+rows' rails would then need their stacks moved clear of those lines, or
+the channels would need to stay free of rows. That is a grid and
+floorplan change with a full rebuild, and it has not been tried.

@@ -14,6 +14,7 @@ parser.add_argument("--column-pitch", type=float, default=25.0)
 parser.add_argument("--first", type=float, default=25.0)
 parser.add_argument("--pad", type=float, default=16.0)
 parser.add_argument("--step", type=float, default=2.0)
+parser.add_argument("--stagger", action="store_true")
 arguments = parser.parse_args()
 
 tech = Tech()
@@ -68,15 +69,18 @@ print(f"bump_sources: notch from ({notch_x:.3f}, {notch_y:.3f}) um")
 # or the die's edge feeds what lies under it inside the block.
 sites = {"VDD": [], "VSS": []}
 y = arguments.first
+row = 0
 while y < die_height:
     column = 0
     x = arguments.first
     while x < die_width:
         in_notch = x > notch_x and y > notch_y
         if not in_notch:
-            sites["VDD" if column % 2 == 0 else "VSS"].append((x, y))
+            parity = column + (row if arguments.stagger else 0)
+            sites["VDD" if parity % 2 == 0 else "VSS"].append((x, y))
         column += 1
         x += arguments.column_pitch
+    row += 1
     y += arguments.row_pitch
 
 # Feed each strap under a pad at every step of their overlap
