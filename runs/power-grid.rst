@@ -195,16 +195,16 @@ which the map does not change. The feed points came from
      - 3.02% (21.1 mV)
      - 3.43% (24.0 mV)
 
-The worst drop over each SRAM's supply pins (``ir/VDD.voltage.csv`` and
-``ir/VSS.voltage.csv`` of the trial) shows why it is not enough. With a
-staggered map each SRAM row still has sites of one rail only in the site
-row over it, and the other rail's site of that column lies 50 µm away.
-The page buffers that had both rails at 2 to 3 mV now drop 10 to 13 mV on
-one of them, while the lane SRAMs improve by 4 to 10 mV. Eleven of the 14
-SRAMs still drop more than 10 mV on one rail. The map stays as the
+With three site rows, the staggered map changes only the middle row
+(y = 75 µm). The rows over the SRAMs (y = 25 and 125 µm) keep their rails,
+so an SRAM has the same rail's site over it as before. The worst drop over
+each SRAM's supply pins (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``
+of both runs) moved by at most 5 mV, where the lanes' SRAMs gain from the
+middle row's sites, and every one of the 14 SRAMs still drops 10.4 to
+24.0 mV on the rail with no site over it. The map stays as the
 specification states it.
 
-Both trials point at the same cause: no layer carries current sideways
+Both maps point at the same cause: no layer carries current sideways
 across a row of SRAMs. M9 runs north to south, and the M8 straps over the
 SRAM pins end at each macro's halo, where the channel rows' own M8 straps
 (0.27 µm pitch) take their place at other heights. A grid whose M8 lines
