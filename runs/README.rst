@@ -209,6 +209,17 @@ included. A dash means the stage was not reached.
      -
      - 0 judged markers, no short
      - 56,525 cells
+   * - one-go ``make signoff SIGNOFF_ARGS=--record``, clean clone, empty
+       build (``release-1.0.rst``)
+     - ``e30132e``
+     - both revisions to sign-off and views, 5 h 2 min; SIGNOFF OPEN on
+       ``ir`` for each
+     - +38.5 at 869.6 ps (base), +5.9 at 833.3 ps (ECO)
+     - 0
+     - +2.8
+     - 0
+     - 0 judged markers, no short
+     - 56,525 cells
 
 Records
 -------

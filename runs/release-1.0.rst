@@ -55,11 +55,61 @@ whose inputs had changed was redone.
      - written, and each compared with its database (PASS)
 
 From an empty folder the steps that the release keeps add up to about
-5 h 20 min (the second pass's stages to the route report 9,470 s, one
-hold-fix run 5,755 s, ECO 592 s, both sign-offs side by side 31 min, views
-271 s), and the build ran in steps. A single
-``make signoff`` runs the same stages in one go; it has not been run in one
-go on these commits.
+5 h 20 min, and that build ran in steps. The one-go build below repeats it
+in a single ``make signoff``.
+
+One-go build
+------------
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` ran in a fresh clone at
+``e30132e``, with an empty build folder inside the clone (not linked to
+any earlier build) and an empty environment apart from ``PATH``,
+``HOME``, ``FLOW_HOME`` and ``PYTHON_EXE``. It started at 14:47 and ended
+at 19:49 UTC, 5 h 2 min in all. At ``e30132e`` the target builds the base,
+then runs the base's sign-off beside the ECO rounds and the ECO's
+sign-off (7 sign-off cores each), then the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis, floorplan, power grid, scan, placement
+     - 93, 5, 67, 6 and 207 s
+     - 
+   * - clock tree, global route
+     - 213 and 206 s
+     - 
+   * - detailed route, route report
+     - 7,759 and 162 s
+     - 0 router violations; hold -8.5 ps on 8 endpoints, as in the second
+       pass
+   * - hold-fix, GDS
+     - 6,534 and 16 s
+     - 540 instances added, hold cells 1,908 (3.38%), as in the stepwise
+       build
+   * - base sign-off and own checks, beside the ECO rounds, ECO GDS, ECO
+       sign-off and own checks
+     - about 40 min
+     - base SIGNOFF OPEN (26 passed, ``ir`` open), ECO SIGNOFF OPEN (27
+       passed, ``ir`` open); every own check passes on both except the IR
+       aim
+   * - views of both revisions
+     - 139 and 153 s
+     - written, and each compared with its database (PASS)
+
+The make target ended with ``make signoff: failed: base eco`` (exit 2),
+because the IR aim fails on both revisions, and so ``signoff-base`` and
+``signoff-eco`` fail. Both ``--record`` runs rewrote ``runs/signoff.csv`` with
+exactly the committed figures (the clone's checkout stayed clean), so the
+one-go build reproduced the stepwise release build figure for figure at
+the pinned thread count. The last lines of the two sign-off runs:
+
+.. code-block:: text
+
+   SIGNOFF OPEN fsst_engine (not signed off): 26 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN fsst_engine_eco (not signed off): 27 passed; open: ir; not applicable: lock, antenna, rebuilt, levels, faults, record
 
 Sign-off verdicts
 -----------------

@@ -22,9 +22,10 @@ at the northeast corner.
 
 Release 1.0 is the commit that carries this section (tag `v1.0`). It
 delivers two revisions of one routed database: the **base** at 869.6 ps
-(1.15 GHz) and the **ECO** revision at 833.3 ps (1.20 GHz). Their
-databases were built by the flow of `c364a34` (hold-fix stage) and
-`1858a91` (ECO rounds) and signed off at `efe10b9`
+(1.15 GHz) and the **ECO** revision at 833.3 ps (1.20 GHz). Both were
+rebuilt from a clean clone with an empty build folder by one
+`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` at `e30132e`, in 5 h 2 min,
+and that build gave the same figures as the earlier stepwise build
 (`runs/release-1.0.rst`).
 
 **Neither revision is signed off.** `signoff` gives **SIGNOFF OPEN** for
@@ -32,11 +33,9 @@ both: every check passes (26 on the base, 27 on the ECO revision, with
 `frozen`) except static IR drop, which stays open in `signoff/pending`:
 3.21% on VDD and 4.17% on VSS in the base, 3.31% and 4.29% in the ECO
 revision, against 3%. The drop is at SRAMs that have no supply site of that
-rail over them; three grids, each chosen from a diagnosis, did not close
-it, and the fix that follows (a floorplan with each SRAM under a site of
-each rail) needs a full rebuild and has not been tried
-(`runs/power-grid.rst`). The `--release` runs fail on that open item. All
-own checks pass on both databases except the IR aim.
+rail over them. Three grids, each chosen from a diagnosis, and a staggered
+bump map did not close it (`runs/power-grid.rst`). The `--release` runs fail
+on that open item. All own checks pass on both databases except the IR aim.
 
 The base already met 833.3 ps in sign-off's terms (setup +5.9 ps, hold
 +2.8 ps), so both ECO rounds changed no cell (`runs/eco.rst`): the ECO
@@ -48,10 +47,11 @@ box 233.280 x 155.520 µm (36,279.7 µm²), notch 93.312 x 77.760 µm at the
 northeast corner, L 29,023.8 µm², 48.10% utilization
 (`doc/specification.rst`, Outline).
 
-Runs: **B** is `make signoff-base SIGNOFF_ARGS=--record` and **E** is
-`make signoff-eco SIGNOFF_ARGS=--record`, both at `efe10b9` on the release
-databases (`runs/signoff.csv`); **G** is the global-route stage of the
-second full pass (`d48e3c2`); **H** the hold-fix stage (`c364a34`).
+Runs: **B** and **E** are the base and ECO sign-off runs with `--record`
+inside the one-go `make signoff` at `e30132e` (`runs/signoff.csv`; the same
+figures as the stepwise runs at `efe10b9`); **G** is the global-route stage
+of the second full pass (`d48e3c2`); **H** the hold-fix stage (`c364a34`,
+repeated in the one-go build with the same result).
 
 | Target (specification) | Base, 869.6 ps | ECO, 833.3 ps | Run |
 | --- | --- | --- | --- |
@@ -77,14 +77,12 @@ second full pass (`d48e3c2`); **H** the hold-fix stage (`c364a34`).
 | Mutants | pass; three survivors listed in `tests/bench_plan.rst` | same | B, E |
 | Workload power | 90.9 mW at TT | 93.8 mW | B, E |
 | Scan shift through all nine chains, four-state reset | pass | scan shift passes | B, E (own checks) |
-| Views: GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC | written, compared with the database | written, compared | `make views` at `8c0525d` |
+| Views: GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC | written, compared with the database | written, compared | `make views` inside the one-go build at `e30132e` |
 
 Open and known weak points, besides IR: the worst hold pin
 (`lanes[0].symbol.symbol_table` `wd_in[63]`) holds by 2.8 ps at FF, less
 than the 4 to 6 ps that flat timing at the top can lose; the SRAMs have
-typical-only views, so every SRAM path and the IR figure are estimates;
-`make signoff` has not been run in one go from an empty folder on the
-release commits (the release build ran in steps, `runs/release-1.0.rst`).
+typical-only views, so every SRAM path and the IR figure are estimates.
 The hand-off is described in `doc/integration.rst`.
 
 ## Using it
