@@ -247,6 +247,10 @@ port-register skew was 24.9 ps against 41.7 ps, routed setup +41.9 ps at
        that rail, since M8 ends at each macro's halo: 3.21% on VDD and
        4.17% on VSS in the base, 3.31% and 4.29% in the ECO revision.
      - serious
-     - Open: the fix that follows is a floorplan with each SRAM under a site
-       of each rail, which needs a full rebuild and has not been tried.
-     - ``ir`` of both sign-off runs; *Power grid trials of the second pass*
+     - Open in release 1.0. A staggered bump map left every SRAM over 10 mV
+       on one rail. Fourth grid: the SRAM pin straps on M8 run across each
+       macro row, and the gaps between macros hold no rows, so an SRAM draws
+       on its neighbours' sites (2.41% in an estimate on the release
+       database). Built to global route only.
+     - ``ir`` of both sign-off runs; *Power grid trials of the second pass*,
+       sections Staggered bump map and Fourth grid

@@ -581,7 +581,10 @@ pin channel lies beside it in the same row. Macros are placed by script in R0
 or MY with their pins facing their logic, flush to the core edge where they
 meet it, with channels of at least 10 µm in front of the pins and halos of
 2 µm elsewhere. The floorplan script checks that each macro, channel and halo
-fits its region before it places anything.
+fits its region before it places anything. The channels and gaps between the
+macros of one row hold no standard-cell rows. They carry signal routing
+below M8, and the M8 supply straps over the SRAM pins cross them from macro
+to macro (see Power grid).
 
 .. list-table::
    :header-rows: 1
@@ -647,8 +650,12 @@ The grid is built in three steps. ``pdngen`` lays the rails and the M9
 straps (1 µm cores, 6.48 µm apart on each net, VDD and VSS in turn every
 3.24 µm) and stacks every rail and every SRAM supply pin up to each M9
 strap of its net that crosses it. An M8 strap is then drawn over every rail
-(0.2 µm wide) and every SRAM supply pin (0.3 µm), on its own net, so that a
-stack of one net never passes through M8 of the other. Last, each M9 strap
+(0.2 µm wide) and at the height of every SRAM supply pin (0.3 µm), on its
+own net, so that a stack of one net never passes through M8 of the other.
+The macros of one row share their pin heights, so each SRAM pin strap runs
+from the row's first macro to its last. An SRAM then draws current sideways
+on M8 from the M9 straps over its neighbours, and so from the bump sites of
+both rails, which a single SRAM never has over it. Last, each M9 strap
 is widened to at most 1.98 µm (the deck allows 2 µm on M9) while it keeps
 1 µm from the other net, and V8 cuts join the widened parts to every M8
 strap beneath. Sign-off reads M7 to M9 at 0.4 ohm a square, so the width of

@@ -351,9 +351,40 @@ foreach symbol $symbol_tables {
 
 # Keep rows out of the halos
 # Slivers beside the notch may fall between two M9 straps and get no supply
-# stack, so rows shorter than 5 um are dropped too. The 6 um rows in the pin
-# channels stay.
+# stack, so rows shorter than 5 um are dropped too.
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 5.0
+
+# Clear the rows between the macros of each macro row
+# The power grid runs the M8 straps over the SRAM pins from macro to macro
+# across these gaps, so that an SRAM draws on the bump sites over its
+# neighbours. A rail's stack in a gap would cross the other net's straps,
+# so the pin channels carry routing only.
+set macro_rows [dict create]
+foreach inst $macros {
+  set box [$inst getBBox]
+  dict lappend macro_rows "[$box yMin] [$box yMax]" [list [$box xMin] [$box xMax]]
+}
+set gaps {}
+dict for {span spans} $macro_rows {
+  lassign $span y0 y1
+  set spans [lsort -integer -index 0 $spans]
+  foreach west [lrange $spans 0 end-1] east [lrange $spans 1 end] {
+    lappend gaps [list [lindex $west 1] [expr {$y0 - [to_dbu $halo]}] [lindex $east 0] [expr {$y1 + [to_dbu $halo]}]]
+  }
+}
+set cleared 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach gap $gaps {
+    lassign $gap x0 y0 x1 y1
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      odb::dbRow_destroy $row
+      incr cleared
+      break
+    }
+  }
+}
+puts "Rows cleared from [llength $gaps] macro gaps: $cleared"
 
 # Place the pins
 # Each bus is laid out from bit 0 upwards, and neighbouring pins alternate

@@ -100,6 +100,7 @@ foreach net_name {VDD VSS} {
     odb::dbSBox_create $wire $m8 $x0 [expr {$y - $rail_half}] $x1 [expr {$y + $rail_half}] STRIPE
     incr m8_count
   }
+  set pin_spans [dict create]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -125,10 +126,24 @@ foreach net_name {VDD VSS} {
           }
         }
         set y [expr {[$inst_box yMin] + ([$geometry yMin] + [$geometry yMax]) / 2}]
-        odb::dbSBox_create $wire $m8 $x0 [expr {$y - $pin_half}] $x1 [expr {$y + $pin_half}] STRIPE
-        incr m8_count
+        if {[dict exists $pin_spans $y]} {
+          lassign [dict get $pin_spans $y] other_x0 other_x1
+          set x0 [expr {min($x0, $other_x0)}]
+          set x1 [expr {max($x1, $other_x1)}]
+        }
+        dict set pin_spans $y [list $x0 $x1]
       }
     }
+  }
+
+  # Run each pin strap across its whole macro row
+  # The macros of a row share their pin heights, and the floorplan keeps
+  # rows out of the gaps between them, so one strap joins the pins of a
+  # height from the first macro to the last.
+  dict for {y span} $pin_spans {
+    lassign $span x0 x1
+    odb::dbSBox_create $wire $m8 $x0 [expr {$y - $pin_half}] $x1 [expr {$y + $pin_half}] STRIPE
+    incr m8_count
   }
 }
 puts "M8 straps: $m8_count"

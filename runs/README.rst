@@ -224,8 +224,9 @@ Records
 - ``first-full-pass.rst``: the first pass from a clean build to GDS and
   the complete sign-off run, with the causes of each miss.
 - ``worst-paths.rst``: the worst setup and hold paths of that sign-off run.
-- ``power-grid.rst``: the diagnosis of the first grid and the three grids
-  tried after it.
+- ``power-grid.rst``: the diagnosis of the first grid, the three grids
+  tried after it, a staggered bump map, and the fourth grid to global
+  route.
 - ``flow-vs-signoff.rst``: the flow's routed report against sign-off's.
 - ``second-full-pass.rst``: the three-lane pass from a clean build, its
   sign-off run and the hold-fix stage.

@@ -214,4 +214,62 @@ each SRAM draw from the sites over its neighbours. About 55 lines of
 at sign-off's 0.4 ohm a square, a few millivolts at 7 mA. The channel
 rows' rails would then need their stacks moved clear of those lines, or
 the channels would need to stay free of rows. That is a grid and
-floorplan change with a full rebuild, and it has not been tried.
+floorplan change with a full rebuild.
+
+Fourth grid: SRAM pin straps across each macro row
+--------------------------------------------------
+
+**Estimate on the release database.** M8 straps of 0.3 µm were added at
+every SRAM pin height across each gap between two macros of a row (1,022
+straps, with V8 cuts at 0.097 µm pitch under every M9 strap of their net
+that crosses a gap), on a copy of the release 1.0 base database, and
+``signoff run --only power,ir`` ran on it with the specification's bump
+map. The channel rows and their stacks were left in place, so some new
+straps overlap the other net's stack pads there. The analysis solves each
+net alone, so the figure is an estimate of the grid, not a legal layout:
+
+.. code-block:: text
+
+   figures: power_mw=90.87 ... ir_drop_pct 2.408, ir_drop_mv 16.856
+   VDD worst 14.1 mV at lanes[0].symbol.length_table.macro
+   VSS worst 16.9 mV at lanes[2].symbol.length_table.macro
+
+Both rails fall under the 2.85% aim (2.01% and 2.41%), and with the ECO's
+4.4% more power the worse rail would read about 2.5%.
+
+**In the flow.** The floorplan now clears the standard-cell rows from the
+gaps between the macros of each row (11 gaps, 1,054 row segments: the pin
+channels and the lanes' gaps), and the grid script draws one M8 strap at
+each SRAM pin height from the row's first macro to its last (970 M8
+straps in all against 3,044, since one strap serves a whole row and the
+channel rails are gone). The bump feed points are unchanged (``make
+check-bump-sources`` passes). The branch was judged to global
+route at 4 threads, against the release build at 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.0 build
+     - Fourth grid
+   * - placement: row utilization, setup at 833.3 ps
+     - 46.2%, +23.7 ps
+     - 51.5%, -0.7 ps (2 endpoints, ingest and code fetch)
+   * - clock tree: setup at 833.3 ps, hold, hold cells
+     - met, met, 1,289 (2.31%)
+     - met, met, 1,482 (2.64%)
+   * - global route after repair: setup at 833.3 ps, hold, hold cells,
+       overflow
+     - met, met, 1,368 (2.44%), 0
+     - -2.6 ps (1 endpoint), met, 1,655 (2.94%), 0
+   * - grid DRC and shorts (power grid database streamed, ``signoff run
+       --only drc,routing``)
+     - no short, no judged marker
+     - no short, no judged marker; the new straps add markers only in
+       the unjudged stock rules M8.S.6 and M8.S.8, as the pin straps did
+
+The worst path at global route runs from the core reset synchronizer to
+the enable of a lane clock gate, through the reset's long buffer chain
+into the lanes. The fourth grid has not been built past global routing,
+so its sign-off IR figure, DRC and timing are still to come from a full
+build.
