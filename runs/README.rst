@@ -209,6 +209,15 @@ included. A dash means the stage was not reached.
      -
      - 0 judged markers, no short
      - 56,525 cells
+   * - fourth grid (``power-grid.rst``), clean build at 4 threads
+     - ``24aff85``
+     - global route with repair
+     - -2.6 (placement -0.7)
+     - -2.6
+     - met (1,655 hold cells, 2.94%)
+     - 0
+     - grid only: no short, no judged marker
+     - 56,292 cells
 
 Records
 -------
