@@ -220,6 +220,15 @@ included. A dash means the stage was not reached.
      - 0
      - 0 judged markers, no short
      - 56,525 cells
+   * - fourth grid (``power-grid.rst``), clean build at 4 threads
+     - ``24aff85``
+     - global route with repair
+     - -2.6 (placement -0.7)
+     - -2.6
+     - met (1,655 hold cells, 2.94%)
+     - 0
+     - grid only: no short, no judged marker
+     - 56,292 cells
 
 Records
 -------
@@ -235,8 +244,9 @@ Records
 - ``first-full-pass.rst``: the first pass from a clean build to GDS and
   the complete sign-off run, with the causes of each miss.
 - ``worst-paths.rst``: the worst setup and hold paths of that sign-off run.
-- ``power-grid.rst``: the diagnosis of the first grid and the three grids
-  tried after it.
+- ``power-grid.rst``: the diagnosis of the first grid, the three grids
+  tried after it, a staggered bump map, and the fourth grid to global
+  route.
 - ``flow-vs-signoff.rst``: the flow's routed report against sign-off's.
 - ``second-full-pass.rst``: the three-lane pass from a clean build, its
   sign-off run and the hold-fix stage.

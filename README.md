@@ -85,6 +85,22 @@ than the 4 to 6 ps that flat timing at the top can lose; the SRAMs have
 typical-only views, so every SRAM path and the IR figure are estimates.
 The hand-off is described in `doc/integration.rst`.
 
+## After release 1.0
+
+The commits after the tag carry a fourth power grid for the IR miss. The
+floorplan clears the standard-cell rows from the gaps between the macros of
+each row, and the grid script runs each SRAM pin strap on M8 from the row's
+first macro to its last, so an SRAM draws current from the bump sites over
+its neighbours. The same straps added to the release database read 2.41%
+in sign-off's `ir` check (an estimate, since the channel rows were left in
+place there). With this grid the flow has been run to global route only
+(commit `24aff85`, 4 threads): 0 overflow, setup -2.6 ps at 833.3 ps on one
+reset-to-clock-gate path, hold met, 1,655 hold cells (2.94%), and the
+grid's DRC shows no short and no judged marker (`runs/power-grid.rst`,
+section Fourth grid). `make signoff` at the head of main therefore builds a
+design that has not been routed or signed off yet. Release 1.0's figures
+above come from the tag.
+
 ## Using it
 
 The port, register and timing specification is `doc/interface.rst`. The
