@@ -133,7 +133,7 @@ source $::env(PLATFORM_DIR)/fastroute.tcl
 # cells that the ECO may spend. The margins cover the global-route estimate
 # of changed nets.
 global_route -start_incremental
-# The base's own hold fix repairs hold alone (ECO_REPAIR = hold).
+# The base's hold-fix stage sets ECO_REPAIR itself.
 if {"setup" in $repair} {
   set repair_setup [list repair_timing -setup -setup_margin 3 -repair_tns 100 \
     -sequence vt_swap,sizeup -max_utilization 70]
