@@ -350,13 +350,54 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "global"} {
 # Route in detail
 # A round that changed nothing skips the router, which takes minutes even
 # for a few nets.
+#
+# The router can stop with DRT-1231 on a pin of a net that the round did not
+# touch (the hold-fix stage of the fourth grid stopped so in its third pass,
+# on a scan-enable pin). Each such net then loses its wires, gets a new
+# global route, and the router starts again, at most three times. The
+# router's messages are copied into a string to find the pins.
+proc route_in_detail {output} {
+  global block
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route \
+        -output_drc $output.drc.rpt \
+        -output_maze $output.maze.log \
+        -droute_end_iter 64 \
+        -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {$message ne "DRT-1231" || ![llength $pins] || $attempt == 3} {
+      error $message
+    }
+    global_route -start_incremental
+    foreach {match pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 81 "Detailed routing named an unknown pin $pin."
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      set net [$iterm getNet]
+      puts "Detailed routing attempt $attempt: no access point at $pin, net [$net getName] loses its wires"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      # Reconnecting a pin marks the net for the incremental global route.
+      $iterm disconnect
+      $iterm connect $net
+    }
+    global_route -end_incremental
+  }
+}
 if {$unrouted > 0} {
   set_thread_count $::env(NUM_CORES)
-  detailed_route \
-    -output_drc $output.drc.rpt \
-    -output_maze $output.maze.log \
-    -droute_end_iter 64 \
-    -verbose 1
+  route_in_detail $output
 }
 check_antennas -report_file $output.antennas.rpt
 
