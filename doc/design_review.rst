@@ -250,7 +250,31 @@ port-register skew was 24.9 ps against 41.7 ps, routed setup +41.9 ps at
      - Open in release 1.0. A staggered bump map left every SRAM over 10 mV
        on one rail. Fourth grid: the SRAM pin straps on M8 run across each
        macro row, and the gaps between macros hold no rows, so an SRAM draws
-       on its neighbours' sites (2.41% in an estimate on the release
-       database). Built to global route only.
-     - ``ir`` of both sign-off runs; *Power grid trials of the second pass*,
-       sections Staggered bump map and Fourth grid
+       on its neighbours' sites. Its routed database, before the hold-fix
+       stage, reads 2.01% on VDD and 2.45% on VSS in sign-off's ``ir``
+       check; the signed-off figures wait for the full run.
+     - ``ir`` of both sign-off runs; ``ir`` on the fourth grid's routed
+       database; *Power grid trials of the second pass*, sections
+       Staggered bump map and Fourth grid
+   * - 30
+     - With the fourth grid, the routed design missed setup at 833.3 ps by
+       27.9 ps on 33 clock-gate enables fed by the core reset: the
+       synchronizer is clocked 134 ps after the gates at SS, and the
+       reset's buffer chain read 25 ps slower routed than on its global
+       route.
+     - serious
+     - The hold-fix stage repairs setup at 833.3 ps by size and threshold
+       voltage before hold, so that the base meets the ECO's period
+       (11 cells sized, met on the global route of the changed nets).
+       Routed result not yet run.
+     - route report of the fourth grid's build; ``slack`` of the ECO
+       sign-off run once it runs
+   * - 31
+     - The hold-fix stage's detailed routing stopped with DRT-1231 (no
+       access point) on the scan-enable pin of a register whose row
+       neighbours it had not changed.
+     - minor
+     - The round takes the wires off the named pin's net, routes it
+       globally again and restarts the router, at most three times. The
+       restart has not run yet.
+     - the hold-fix stage of the fourth grid's next full run

@@ -225,6 +225,12 @@ rail, one without drops up to 29 mV. A chip grid that puts a bump of each
 rail over every SRAM of the block, or that feeds the M9 straps between the
 sites, lowers the figure; that has not been analysed.
 
+A fourth grid, after release 1.0, runs the SRAM pin straps on M8 across
+each row of macros, with the same supply sites. On its routed database,
+before the hold-fix stage, sign-off's static analysis reads 2.01% on
+``VDD`` and 2.45% on ``VSS``. It is not released: its hold-fix stage,
+sign-off runs and views have not completed.
+
 Views
 -----
 

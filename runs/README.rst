@@ -229,6 +229,27 @@ included. A dash means the stage was not reached.
      - 0
      - grid only: no short, no judged marker
      - 56,292 cells
+   * - fourth grid, ``make signoff SIGNOFF_ARGS=--record`` in a clean clone,
+       empty build (``power-grid.rst``, Fourth grid)
+     - ``cbe227f``; from the hold-fix stage on ``fb610a6``
+     - route report; the hold-fix stage stopped in detailed routing
+       (DRT-1231)
+     - -27.9 (+8.4 at 869.6 ps)
+     - -401.7
+     - -17.5
+     - 0
+     - 0 router violations
+     - 56,289 cells
+   * - scratch sign-off of that routed database (``odb`` =
+       ``7_route.odb``), ``--only power,ir`` and physical checks
+     - ``fb610a6``
+     - ``ir`` passes: 2.01% VDD, 2.45% VSS; power 91.1 mW
+     -
+     -
+     -
+     -
+     - see ``power-grid.rst``
+     -
 
 Records
 -------
@@ -245,8 +266,11 @@ Records
   the complete sign-off run, with the causes of each miss.
 - ``worst-paths.rst``: the worst setup and hold paths of that sign-off run.
 - ``power-grid.rst``: the diagnosis of the first grid, the three grids
-  tried after it, a staggered bump map, and the fourth grid to global
-  route.
+  tried after it, a staggered bump map, and the fourth grid's build to
+  detailed routing with its sign-off IR figure.
+- ``route-fourth-grid.png``: the fourth grid's routed design, drawn by its
+  route-report stage and reduced to 64 colours in the same way as
+  ``route.png``.
 - ``flow-vs-signoff.rst``: the flow's routed report against sign-off's.
 - ``second-full-pass.rst``: the three-lane pass from a clean build, its
   sign-off run and the hold-fix stage.

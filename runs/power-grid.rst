@@ -270,6 +270,63 @@ route at 4 threads, against the release build at 8:
 
 The worst path at global route runs from the core reset synchronizer to
 the enable of a lane clock gate, through the reset's long buffer chain
-into the lanes. The fourth grid has not been built past global routing,
-so its sign-off IR figure, DRC and timing are still to come from a full
-build.
+into the lanes.
+
+**Full build to detailed routing.** ``make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record`` ran in a clean clone of ``cbe227f`` with an empty
+build folder inside it, from 20:30 UTC. Stage times: synthesis 109 s,
+floorplan 7, power grid 60, scan 7, placement 205, clock tree 253, global
+route 285 (the same figures as the branch at 4 threads: -2.6 ps, 1,655
+hold cells), detailed route 8,766 s (25,765, 4,940, 4,236, 209, 8, 3, 3
+and 0 violations; peak 24.3 GB), route report 186 s. The route report
+read:
+
+.. code-block:: text
+
+   Setup at 833.3ps  WNS    -27.9 ps  TNS     -401.7 ps  failing endpoints     33
+   Hold             WNS    -17.5 ps  failing endpoints     35
+   Functional setup at 869.6 ps: WNS 8.4 ps (slow), hold WNS -7.3 ps (fast)
+   Standard cells 56289, of which SLVT 302 (0.54 %)
+
+The 33 setup misses at 833.3 ps are clock-gate enables fed by the core
+reset (worst ``expand.pack_gate.gate_split7``). The synchronizer's last
+stage is clocked at 361 ps on the register branch and the gates at 227 ps,
+and two buffers of the reset's chain that cross the block read 143.0 and
+107.6 ps routed against 129.4 and 90.0 ps on the global route. The
+``hold-fix`` stage therefore now repairs setup at 833.3 ps before hold
+(``fb610a6``); the make was stopped in that stage and started again in the
+same folder at ``fb610a6``, where every earlier stage kept its database by
+content hash. The stage sized 11 cells (6 up, 5 to another threshold
+voltage), added 530 hold cells and read met on the global route of the
+changed nets. Its detailed routing stopped in the third pass, 93 minutes
+into the stage::
+
+   [ERROR DRT-1231] Pin configuration.config_pattern\[121\]$_SDFFE_PP0P_/SE does not have access point
+
+The register's neighbours in its row were the same before and after the
+stage, so the cause is not a new cell beside it. The round script now
+takes the wires off the net of such a pin, routes it globally again and
+restarts the router (``3501915``); the steps up to the restart were run on
+the stage's database, the restart itself has not run. There is no
+hold-fixed database, GDS or full sign-off run of the fourth grid yet.
+
+The routed design, as the route-report stage drew it (``route-fourth-grid.png``,
+power nets hidden): the gaps between the macros of each row hold no cells.
+
+**Sign-off on the routed database.** A scratch copy of the base
+configuration with ``odb`` pointed at the routed database (``7_route.odb``,
+before the hold-fix stage), ``signoff run --only power,ir``:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 176 s
+   PASS  ir           2 of 2 items passed, 279 s
+   drop/VDD  2.0109 % (at most 3), 14.1 mV at lanes[0].symbol.length_table.macro (72.871, 102.48)
+   drop/VSS  2.4536 % (at most 3), 17.2 mV at lanes[2].symbol.length_table.macro (128.275, 102.096)
+   figures: power_mw=91.124
+
+``tests/power/ir_aim.py`` on that report passes: 2.011% and 2.454%
+against the 2.85% aim. The fourth grid thus meets the limit and the aim on
+the routed design at the base's workload. The hold-fix stage adds about
+530 cells and the ECO revision about 4% more power, so the figures of the
+signed-off databases will differ slightly; they come from the full run.

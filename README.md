@@ -91,15 +91,23 @@ The commits after the tag carry a fourth power grid for the IR miss. The
 floorplan clears the standard-cell rows from the gaps between the macros of
 each row, and the grid script runs each SRAM pin strap on M8 from the row's
 first macro to its last, so an SRAM draws current from the bump sites over
-its neighbours. The same straps added to the release database read 2.41%
-in sign-off's `ir` check (an estimate, since the channel rows were left in
-place there). With this grid the flow has been run to global route only
-(commit `24aff85`, 4 threads): 0 overflow, setup -2.6 ps at 833.3 ps on one
-reset-to-clock-gate path, hold met, 1,655 hold cells (2.94%), and the
-grid's DRC shows no short and no judged marker (`runs/power-grid.rst`,
-section Fourth grid). `make signoff` at the head of main therefore builds a
-design that has not been routed or signed off yet. Release 1.0's figures
-above come from the tag.
+its neighbours (`runs/power-grid.rst`, section Fourth grid).
+
+A `make signoff NUM_CORES=8` of the fourth grid in a clean clone with an
+empty build folder (`cbe227f`, continued at `fb610a6` from the hold-fix
+stage) routed the design with 0 router violations. On that routed database,
+before the hold-fix stage, sign-off's `ir` check passes: **2.01% on VDD
+and 2.45% on VSS** (14.1 and 17.2 mV) against 3%, and the own IR aim of
+2.85% passes too. Setup there is +8.4 ps at 869.6 ps but -27.9 ps at
+833.3 ps on 33 clock-gate enables fed by the core reset, and hold misses by
+up to 17.5 ps, so the hold-fix stage now repairs setup at 833.3 ps as well
+as hold. That stage stopped in its detailed routing with DRT-1231 (a pin
+without an access point, on a net it had not touched); the round script
+now reroutes such a net and restarts the router (`3501915`), which has not
+yet run. So the head of main has a routed but not hold-fixed, not
+signed-off design: the base and ECO sign-off of the fourth grid, its GDS
+and views are still to come, and the IR rows stay in `signoff/pending`
+until then. Release 1.0's figures above come from the tag.
 
 ## Using it
 
@@ -114,7 +122,7 @@ review of the plan is `doc/design_review.rst`.
 | `make cts`, `make global-route`, `make route`, `make gds` | clock tree, global and detailed routing, and GDS |
 | `make route-report` | the routed design's timing with extracted wires, and its picture |
 | `make signoff-base` | every stage to the hold-fix stage and GDS, then `signoff run` on the base and the own checks (scan shift, four-state reset, routed floorplan and SLVT check, port skew, IR aim); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make hold-fix` | the base's hold repair on the routed database, its routing and extraction |
+| `make hold-fix` | the base's setup repair at 833.3 ps and hold repair on the routed database, its routing and extraction |
 | `make eco`, `make signoff-eco`, `make views` | the timing ECO rounds, the ECO revision's sign-off and own checks, and the hand-off views of both revisions under `build/views/` |
 | `make signoff` | builds the base, then runs `signoff-base` beside `signoff-eco` (7 sign-off cores each, logs in `build/fsst_engine/logs/`), then `views`; about five hours from an empty build folder at 8 threads, outside CI |
 | `make port-skew` | port-register skew and insertion delay of each clock on the routed database (`PORT_SKEW_DB` names another) |
