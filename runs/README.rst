@@ -243,12 +243,13 @@ included. A dash means the stage was not reached.
    * - scratch sign-off of that routed database (``odb`` =
        ``7_route.odb``), ``--only power,ir`` and physical checks
      - ``fb610a6``
-     - ``ir`` passes: 2.01% VDD, 2.45% VSS; power 91.1 mW
+     - ``ir`` passes: 2.01% VDD, 2.45% VSS; power 91.1 mW; routing,
+       DRC, LVS, electrical, clocks, grid, macros, placement pass
      -
      -
      -
      -
-     - see ``power-grid.rst``
+     - no short, 0 judged markers
      -
 
 Records

@@ -326,7 +326,23 @@ before the hold-fix stage), ``signoff run --only power,ir``:
    figures: power_mw=91.124
 
 ``tests/power/ir_aim.py`` on that report passes: 2.011% and 2.454%
-against the 2.85% aim. The fourth grid thus meets the limit and the aim on
+against the 2.85% aim.
+
+The same scratch configuration, with the GDS streamed from the routed DEF
+by the platform's KLayout step (no via lost), ran the physical checks,
+``--only routing,drc,lvs,electrical,clocks,grid,macros,placement``::
+
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+
+No short, no judged DRC marker, LVS clean, clock-pin slew 26.0 ps at TT
+(at most 60), worst slew 298 ps at SS (at most 320). The fourth grid thus meets the limit and the aim on
 the routed design at the base's workload. The hold-fix stage adds about
 530 cells and the ECO revision about 4% more power, so the figures of the
 signed-off databases will differ slightly; they come from the full run.

@@ -98,7 +98,8 @@ empty build folder (`cbe227f`, continued at `fb610a6` from the hold-fix
 stage) routed the design with 0 router violations. On that routed database,
 before the hold-fix stage, sign-off's `ir` check passes: **2.01% on VDD
 and 2.45% on VSS** (14.1 and 17.2 mV) against 3%, and the own IR aim of
-2.85% passes too. Setup there is +8.4 ps at 869.6 ps but -27.9 ps at
+2.85% passes too; sign-off's routing, DRC, LVS, electrical, clocks, grid,
+macros and placement checks pass on it as well. Setup there is +8.4 ps at 869.6 ps but -27.9 ps at
 833.3 ps on 33 clock-gate enables fed by the core reset, and hold misses by
 up to 17.5 ps, so the hold-fix stage now repairs setup at 833.3 ps as well
 as hold. That stage stopped in its detailed routing with DRT-1231 (a pin
