@@ -96,12 +96,13 @@ its neighbours (`runs/power-grid.rst`, section Fourth grid).
 A `make signoff NUM_CORES=8` of the fourth grid in a clean clone with an
 empty build folder (`cbe227f`, continued at `fb610a6` from the hold-fix
 stage) routed the design with 0 router violations. On that routed database,
-before the hold-fix stage, sign-off's `ir` check passes: **2.01% on VDD
-and 2.45% on VSS** (14.1 and 17.2 mV) against 3%, and the own IR aim of
-2.85% passes too; sign-off's routing, DRC, LVS, electrical, clocks, grid,
-macros and placement checks pass on it as well. Setup there is +8.4 ps at 869.6 ps but -27.9 ps at
-833.3 ps on 33 clock-gate enables fed by the core reset, and hold misses by
-up to 17.5 ps, so the hold-fix stage now repairs setup at 833.3 ps as well
+before the hold-fix stage, `signoff run --only` from a scratch copy of the
+base configuration passes `ir`: **2.01% on VDD and 2.45% on VSS** (14.1 and
+17.2 mV) against 3%, and the own IR aim of 2.85% passes too; `routing`,
+`drc`, `lvs`, `electrical`, `clocks`, `grid`, `macros` and `placement`
+pass on it as well. The flow's route report reads setup +8.4 ps at
+869.6 ps but -27.9 ps at 833.3 ps on 33 clock-gate enables fed by the core
+reset, and hold misses by up to 17.5 ps, so the hold-fix stage now repairs setup at 833.3 ps as well
 as hold. That stage stopped in its detailed routing with DRT-1231 (a pin
 without an access point, on a net it had not touched); the round script
 now reroutes such a net and restarts the router (`3501915`), which has not
