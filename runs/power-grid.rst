@@ -304,7 +304,11 @@ into the stage::
    [ERROR DRT-1231] Pin configuration.config_pattern\[121\]$_SDFFE_PP0P_/SE does not have access point
 
 The register's neighbours in its row were the same before and after the
-stage, so the cause is not a new cell beside it. The round script now
+stage, so the cause is not a new cell beside it. ``pin_access`` on the
+stage's database stopped before detailed routing gives every connected pin
+a preferred access point, and that pin exactly one, so the router met the
+pin's only access point blocked during its rip-up; the cause was not
+found further. The round script now
 takes the wires off the net of such a pin, routes it globally again and
 restarts the router (``3501915``); the steps up to the restart were run on
 the stage's database, the restart itself has not run. There is no
