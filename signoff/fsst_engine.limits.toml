@@ -97,3 +97,9 @@ min = 2.98
 [[goal]]
 figure = "bench_flag_latency_max_cycles"
 max = 13
+
+# Outline frozen with the RTL: a 1.5:1 box of 233.280 x 155.520 um, whose
+# northeast notch gives the L 48% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 36280.0
