@@ -116,19 +116,21 @@ route-report: route
 	$(call stage,route-report,$(BUILD)/route.hash flow/route_report.tcl flow/report.tcl $(SDC_FILE),,$(BUILD)/7_route.spef,\
 	  $(call openroad_stage,route_report,route-report))
 
-# Repair the last hold and setup misses on the routed database
-# The routed design missed hold by a few ps on SRAM write-data pins, where
-# the SRAM's own clock buffer sits at the end of a long wire. With the fourth
-# grid it also missed setup at 833.3 ps by 27.9 ps on 33 clock-gate enables
-# fed by the core reset, whose buffer chain crosses the block and read 25 ps
-# slower routed than on its global route. The ECO round script repairs
-# setup at 833.3 ps by threshold voltage and size, then hold, routes the
-# changed nets and extracts, so that the base is implemented against the
-# ECO's period. Its output is the signed-off base and the ECO's start.
-HOLD_FIX_REPAIR := setup hold
+# Repair the last hold misses on the routed database
+# The routed design misses hold by a few ps on SRAM write-data pins, where
+# the SRAM's own clock buffer sits at the end of a long wire. The stage
+# repairs hold at FF and setup at SS against the base's own period, routes
+# the changed nets and extracts. Setup at 833.3 ps is left to the ECO
+# rounds. The flow's routed timing equals sign-off's (runs/flow-vs-signoff.rst),
+# so the round's 3 ps setup margin covers only the global-route estimate of
+# the nets that the stage changes. Its output is the signed-off base and the
+# ECO's start.
+HOLD_FIX_REPAIR    := setup hold
+HOLD_FIX_PERIOD_PS := 869.6
 hold-fix: route-report
-	$(call stage,hold-fix,$(BUILD)/route-report.hash eco/round.tcl flow/report.tcl $(SDC_FILE),$(REPAIR_DONT_USE) $(HOLD_FIX_REPAIR),$(BUILD)/8_hold_fix.odb,\
-	  $(STAGE_ENV) ECO_ROUND=1 ECO_REPAIR="$(HOLD_FIX_REPAIR)" ECO_START_DB=$(BUILD)/7_route.odb ECO_START_SPEF=$(BUILD)/7_route.spef \
+	$(call stage,hold-fix,$(BUILD)/route-report.hash eco/round.tcl flow/report.tcl $(SDC_FILE),$(REPAIR_DONT_USE) $(HOLD_FIX_REPAIR) $(HOLD_FIX_PERIOD_PS),$(BUILD)/8_hold_fix.odb,\
+	  $(STAGE_ENV) ECO_ROUND=1 ECO_REPAIR="$(HOLD_FIX_REPAIR)" ECO_PERIOD_PS=$(HOLD_FIX_PERIOD_PS) \
+	    ECO_START_DB=$(BUILD)/7_route.odb ECO_START_SPEF=$(BUILD)/7_route.spef \
 	    ECO_OUTPUT=$(BUILD)/8_hold_fix $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) eco/round.tcl \
 	    2>&1 | tee $(BUILD)/logs/hold-fix.log)
 

@@ -19,7 +19,8 @@ set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "setup 
 # picks on the extracted tree, and the SPEF is read again because the SDC's
 # loads are timed wrongly until then.
 set ::clock_tree_built 1
-set ::env(CORE_PERIOD_PS) 833.3
+set period [expr {[info exists ::env(ECO_PERIOD_PS)] ? $::env(ECO_PERIOD_PS) : 833.3}]
+set ::env(CORE_PERIOD_PS) $period
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 foreach pass {wires loads} {
@@ -43,6 +44,7 @@ proc flavorless {master_name} {
 # Setup holds scan_en and test_mode at 0, as the functional sign-off mode
 # does. Hold is read with both free, so that shift paths count too.
 proc report_timing {label} {
+  global period
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   set setup_wns [sta::worst_slack -max -corner slow]
   set setup_tns [sta::total_negative_slack -max -corner slow]
@@ -50,8 +52,8 @@ proc report_timing {label} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   set hold_wns [sta::worst_slack -min -corner fast]
   set hold_failing [sta::endpoint_violation_count min]
-  puts [format "%-22s setup at SS WNS %7.1f ps TNS %9.1f ps (%d endpoints), hold at FF WNS %6.1f ps (%d endpoints)" \
-    $label [expr {min($setup_wns, 0.0)}] $setup_tns $setup_failing [expr {min($hold_wns, 0.0)}] $hold_failing]
+  puts [format "%-22s setup at SS and %s ps WNS %+7.1f ps TNS %9.1f ps (%d endpoints), hold at FF WNS %+6.1f ps (%d endpoints)" \
+    $label $period $setup_wns $setup_tns $setup_failing $hold_wns $hold_failing]
 }
 
 report_timing "Round $round start"
@@ -133,6 +135,14 @@ source $::env(PLATFORM_DIR)/fastroute.tcl
 # cells that the ECO may spend. The margins cover the global-route estimate
 # of changed nets.
 global_route -start_incremental
+
+# Split long wires on the failing paths
+# The ECO rounds set the limit, and the base's hold-fix stage does not.
+if {[info exists ::env(ECO_SPLIT_WIRE_PS)]} {
+  source [file join [file dirname [info script]] split_wires.tcl]
+  split_long_wires $::env(ECO_SPLIT_WIRE_PS) 50 $::env(ECO_SPLIT_BUFFER)
+}
+
 # The base's hold-fix stage sets ECO_REPAIR itself.
 if {"setup" in $repair} {
   set repair_setup [list repair_timing -setup -setup_margin 3 -repair_tns 100 \
