@@ -21,16 +21,32 @@ $(ECO_TARGETS): private BUILD := $(ECO)
 # routed), so a round repairs hold only where sign-off would miss it.
 ECO_HOLD_MARGIN := 0
 
+# Wire splits of the ECO rounds
+# A wire on a failing path that takes over 30 ps from its driver to a load
+# gets a buffer halfway along it. The rounds start from the base's routed
+# reset release, whose two longest wires take 86 and 58 ps at SS.
+ECO_SPLIT_WIRE_PS := 30
+ECO_SPLIT_BUFFER  := BUFx12f_ASAP7_75t_L
+
 # Arguments: round, start database and SPEF without suffix
 eco_round_command = $(STAGE_ENV) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUND=$(1) ECO_START_DB=$(2).odb ECO_START_SPEF=$(2).spef \
+  ECO_SPLIT_WIRE_PS=$(ECO_SPLIT_WIRE_PS) ECO_SPLIT_BUFFER=$(ECO_SPLIT_BUFFER) \
   $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) eco/round.tcl \
   2>&1 | tee $(ECO)/logs/eco-round$(1).log
+
+# Prove a round's netlist equal to the synthesized one
+# Sign-off's equivalence check runs on the round's database before the
+# next round starts, and the round fails unless it passes.
+eco_equiv_command = signoff run signoff/$(DESIGN)_eco.toml -D eco_database=round$(1) --only equiv \
+  -j $(NUM_CORES) --out $(ECO)/equiv-round$(1) 2>&1 | tee $(ECO)/logs/equiv-round$(1).log && \
+  grep -qE "^ *PASS +equiv " $(ECO)/logs/equiv-round$(1).log
 
 # Round 1 starts from the signed-off base, every later round from the one before
 define eco_round
 eco-round$(1): $(if $(2),eco-round$(2),hold-fix)
-	$$(call stage,eco-round$(1),$(if $(2),$(ECO)/eco-round$(2).hash,$(ECO_BASE)/hold-fix.hash) eco/round.tcl flow/report.tcl $(SDC_FILE),$(REPAIR_DONT_USE) $(ECO_HOLD_MARGIN),$(ECO)/round$(1).odb,\
-	  $$(call eco_round_command,$(1),$(if $(2),$(ECO)/round$(2),$(ECO_BASE)/8_hold_fix)))
+	$$(call stage,eco-round$(1),$(if $(2),$(ECO)/eco-round$(2).hash,$(ECO_BASE)/hold-fix.hash) eco/round.tcl eco/split_wires.tcl flow/report.tcl $(SDC_FILE) signoff/$(DESIGN)_eco.toml,$(REPAIR_DONT_USE) $(ECO_HOLD_MARGIN) $(ECO_SPLIT_WIRE_PS) $(ECO_SPLIT_BUFFER),$(ECO)/round$(1).odb,\
+	  $$(call eco_round_command,$(1),$(if $(2),$(ECO)/round$(2),$(ECO_BASE)/8_hold_fix)) && \
+	  $$(call eco_equiv_command,$(1)))
 endef
 
 # Rounds are numbered from 1 without gaps, so word N of "x 1 2 ..." is the

@@ -152,7 +152,7 @@ included. A dash means the stage was not reached.
      - 0
      - -8.5 (8 endpoints)
      -
-     - 0 router violations after five passes
+     - 0 router violations after six passes
      - 55,985 cells
    * - second full pass: sign-off run (``make signoff``)
      - ``d48e3c2``

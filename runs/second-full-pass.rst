@@ -7,7 +7,7 @@ the run to ``d48e3c2`` (bump feed points regenerated, route report reading
 the SPEF per corner, ECO and views added); no stage that had already run
 changed its inputs. Stage times: synthesis 101 s, power grid 77 s,
 placement 222 s, clock tree 233 s, global route 264 s, detailed route
-8,390 s (0 violations after five passes: 24,902, 4,854, 4,204, 9, 0),
+8,390 s (0 violations after six passes: 24,902, 4,854, 4,204, 198, 9, 0),
 route report 183 s, sign-off run about 19 minutes.
 
 Stage figures

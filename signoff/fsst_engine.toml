@@ -2,8 +2,8 @@
 include = ["signoff/fsst_engine.limits.toml", "signoff/fsst_engine.common.toml", "signoff/fsst_engine.power.toml"]
 design = "design.json"
 
-# Equivalence and routing of a flat 60,000-cell block with 16 SRAMs run
-# several times longer than the tools' default time-outs.
+# Equivalence and routing of a flat block of about 57,000 cells and 14
+# SRAMs run several times longer than the tools' default time-outs.
 patience = 4
 
 [vars]

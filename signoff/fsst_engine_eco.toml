@@ -2,13 +2,18 @@
 include = ["signoff/fsst_engine.limits.toml", "signoff/fsst_engine.common.toml", "signoff/fsst_engine.power.toml"]
 design = "designs/fsst_engine_eco.json"
 
-# Equivalence and routing of a flat 60,000-cell block with 16 SRAMs run
-# several times longer than the tools' default time-outs.
+# Equivalence and routing of a flat block of about 57,000 cells and 14
+# SRAMs run several times longer than the tools' default time-outs.
 patience = 4
+
+# Database under sign-off
+# An ECO round names its own database here to prove its netlist.
+[vars]
+eco_database = "7_route"
 
 [files]
 synth = "build/fsst_engine/1_2_yosys.v"
-odb = "build/fsst_engine_eco/7_route.odb"
+odb = "build/fsst_engine_eco/$eco_database.odb"
 gds = "build/fsst_engine_eco/gds/6_1_merged.gds"
 
 # Functional mode at the ECO period
