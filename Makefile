@@ -128,11 +128,27 @@ route-report: route
 HOLD_FIX_REPAIR    := setup hold
 HOLD_FIX_PERIOD_PS := 869.6
 hold-fix: route-report
-	$(call stage,hold-fix,$(BUILD)/route-report.hash eco/round.tcl flow/report.tcl $(SDC_FILE),$(REPAIR_DONT_USE) $(HOLD_FIX_REPAIR) $(HOLD_FIX_PERIOD_PS),$(BUILD)/8_hold_fix.odb,\
-	  $(STAGE_ENV) ECO_ROUND=1 ECO_REPAIR="$(HOLD_FIX_REPAIR)" ECO_PERIOD_PS=$(HOLD_FIX_PERIOD_PS) \
-	    ECO_START_DB=$(BUILD)/7_route.odb ECO_START_SPEF=$(BUILD)/7_route.spef \
-	    ECO_OUTPUT=$(BUILD)/8_hold_fix $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) eco/round.tcl \
-	    2>&1 | tee $(BUILD)/logs/hold-fix.log)
+	$(call stage,hold-fix,$(BUILD)/route-report.hash $(ECO_SCRIPTS) flow/report.tcl $(SDC_FILE),$(REPAIR_DONT_USE) $(HOLD_FIX_REPAIR) $(HOLD_FIX_PERIOD_PS),$(BUILD)/8_hold_fix.odb,\
+	  $(call repair_round,1,$(BUILD)/7_route,$(BUILD)/8_hold_fix,$(BUILD)/logs/hold-fix.log,\
+	    ECO_REPAIR="$(HOLD_FIX_REPAIR)" ECO_PERIOD_PS=$(HOLD_FIX_PERIOD_PS)))
+
+# Run a repair round on a routed database, then route it
+# The router runs in a session of its own from the round's database. When
+# it stops with DRT-1231, the session names the nets to route again and
+# ends with exit code 3, and the router starts again, at most four times.
+# Arguments: round, start database and SPEF without suffix, output without
+# suffix, log, settings
+ECO_SCRIPTS := eco/round.tcl eco/route.tcl eco/timing.tcl
+
+repair_round = { $(STAGE_ENV) $(5) ECO_ROUND=$(1) ECO_START_DB=$(2).odb ECO_START_SPEF=$(2).spef ECO_OUTPUT=$(3) \
+    $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) eco/round.tcl 2>&1 | tee $(4) && \
+  rm -f $(3).reroute && \
+  for attempt in 1 2 3 4; do \
+    status=0; \
+    $(STAGE_ENV) $(5) ECO_ROUND=$(1) ECO_OUTPUT=$(3) \
+      $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) eco/route.tcl 2>&1 | tee -a $(4) || status=$$?; \
+    [ $$status -eq 3 ] || break; \
+  done && [ $$status -eq 0 ]; }
 
 # Stream the GDS with the platform's KLayout set-up
 # The ORFS step reads 6_final.def from its results folder, so the routed DEF

@@ -278,3 +278,75 @@ port-register skew was 24.9 ps against 41.7 ps, routed setup +41.9 ps at
        globally again and restarts the router, at most three times. The
        restart has not run yet.
      - the hold-fix stage of the fourth grid's next full run
+   * - 32
+     - The core reset synchronizer hangs on a register leaf clocked at
+       361 ps at SS, while the lane and expansion clock gates that its
+       release enables are clocked at 227 ps, so the release loses 134 ps of
+       the period before it crosses the block. With the fourth grid the lane
+       gates left the cleared gaps for the rows below the length tables, and
+       the release's buffer chain doubles back across the west leg.
+     - serious
+     - The tree is frozen for the ECO, so the ECO rounds split the chain's
+       long wires and size its buffers. A revision that may change the tree
+       should give the synchronizer's last stage an early leaf, or register
+       the released reset once more beside each unit's gates (the 80 ns
+       reset pulse covers one more core cycle).
+     - ``eco-round1`` and ``eco-round2``; ``slack`` of the ECO sign-off run
+   * - 33
+     - Refilling the whole block after a routed repair could put a decap
+       with its M1 obstruction beside a pin that the routed design reached
+       through its only access point, and so explain row 31.
+     - minor
+     - Checked on the hold-fix stage's database stopped before detailed
+       routing, against the routed base: the refill reproduced 66,321 of
+       67,858 fill cells in place, and the 1,537 that changed lie beside the
+       stage's new and resized cells. Both neighbours of the register in row
+       31 are unchanged, the nearest change in its row is a decap resized
+       0.38 µm beyond its right neighbour, and the net's 67 guides and the
+       pin's one access point are the same in both databases. So fill is not
+       the cause, and fill stays as it is. The cause found instead: the pin's
+       only access point lies at the left end of its 1.0 µm M2 shape, while
+       the base's route reaches the shape on M2 at its right end. A router
+       worker of the third pass whose box holds that end but not the access
+       point finds the pin through the existing wire and no access point in
+       its box, and stops.
+     - the retry of row 31, reported in each round's log
+   * - 34
+     - Fourth grid: the SRAM clock buffers of the lane 1 and lane 2 symbol
+       tables were to sit in the rows facing the clock pin, which the gaps no
+       longer hold. Placement put them 47 to 48 µm away, so each clock pin
+       ends a wire of 36.8 ps at SS with 94 ps of slew at SS and 83.5 ps at
+       TT, over the 60 ps that sign-off holds register clock pins to.
+       Sign-off's ``clocks`` check leaves macro clock pins out, so it passed.
+     - serious
+     - Not fixed in this revision, since the tree is frozen with the base.
+       The write setup slack at those SRAMs is 160 ps and hold 72 ps at
+       833.3 ps (an own OpenSTA run on the routed database). A later tree
+       should place each SRAM clock buffer at the nearest legal site to its
+       pin and stop when it lands more than about 8 µm away, route those
+       nets on M5 to M7, and report SRAM clock-pin slew at TT.
+     - open; the review's own timing runs on the fourth grid's routed
+       database
+   * - 35
+     - Fourth grid: the specification still placed each lane's registers at
+       its macro pins. With no rows in the gaps, the mean distance from a
+       symbol table's pins to its registers rose from 18 to 22 µm to 39 to
+       46 µm (up to 84 µm), and hold cells on those inputs from 10 to 73.
+     - minor
+     - The specification now places the lane registers and clock gates in
+       the rows below the length tables, with the measured distances.
+     - *Specification of the FSST predicate engine*, sections Timing plan
+       and Macro regions
+   * - 36
+     - Fourth grid, cases that showed no fault: 132,402 sites (10.5% of the
+       rows) went with the gaps, the ten rows below the length tables rose
+       from 44.9% to 79.5% full and the densest 10 x 2.7 µm bin is 96.4%,
+       with 0 router violations; no supply shape lies below M8 in the gaps;
+       no M8 strap lies over a row or a signal pin, and no two straps of
+       different nets lie closer than the deck's spacing; scan links over
+       30 µm fell from 39 to 13; a hand estimate of the worst VSS node at
+       the ECO's power gives 2.5% to 2.7% against 3%.
+     - none
+     - No fix needed. Clock nets use M2 and M3 for about 19,000 µm although
+       the tree's lowest layer is M4, in release 1.0 as well; left as it is.
+     - sign-off's ``ir`` of both revisions

@@ -444,7 +444,10 @@ Three structures are planned against that figure:
 - An SRAM read takes about 240 ps at the slow corner (218 ps from the
   typical-only fakeram Liberty with 10% added, an estimate). Each SRAM output
   goes straight into a register through at most a 2:1 mux, and each SRAM
-  input comes from a register placed at the macro pins.
+  input comes from a register. The gaps between the macros of a row hold no
+  cell rows, so a lane's registers sit below its length table or west of
+  the lanes, 39 to 46 µm on average from the symbol tables' pins and up to
+  84 µm in the fourth grid's routed database.
 - The 256-bit symbol bus from the lane registers to the crossbar, and the 32
   byte slots from the crossbar to the compare array and window, each get a
   full cycle with a register at both ends.
@@ -600,7 +603,8 @@ to macro (see Power grid).
        buffer row
    * - Northwest (upper half of the west leg)
      - the symbol tables along the north edge, each length table below its
-       symbol table, each lane's registers at its macro pins
+       symbol table, each lane's registers and clock gates in the rows below
+       the length tables
    * - Bend (the notch's inner corner)
      - transport registers and the pack crossbar, where the lane bus turns
        east

@@ -28,11 +28,7 @@ ECO_HOLD_MARGIN := 0
 ECO_SPLIT_WIRE_PS := 30
 ECO_SPLIT_BUFFER  := BUFx12f_ASAP7_75t_L
 
-# Arguments: round, start database and SPEF without suffix
-eco_round_command = $(STAGE_ENV) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUND=$(1) ECO_START_DB=$(2).odb ECO_START_SPEF=$(2).spef \
-  ECO_SPLIT_WIRE_PS=$(ECO_SPLIT_WIRE_PS) ECO_SPLIT_BUFFER=$(ECO_SPLIT_BUFFER) \
-  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) eco/round.tcl \
-  2>&1 | tee $(ECO)/logs/eco-round$(1).log
+eco_round_settings = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SPLIT_WIRE_PS=$(ECO_SPLIT_WIRE_PS) ECO_SPLIT_BUFFER=$(ECO_SPLIT_BUFFER)
 
 # Prove a round's netlist equal to the synthesized one
 # Sign-off's equivalence check runs on the round's database before the
@@ -44,8 +40,8 @@ eco_equiv_command = signoff run signoff/$(DESIGN)_eco.toml -D eco_database=round
 # Round 1 starts from the signed-off base, every later round from the one before
 define eco_round
 eco-round$(1): $(if $(2),eco-round$(2),hold-fix)
-	$$(call stage,eco-round$(1),$(if $(2),$(ECO)/eco-round$(2).hash,$(ECO_BASE)/hold-fix.hash) eco/round.tcl eco/split_wires.tcl flow/report.tcl $(SDC_FILE) signoff/$(DESIGN)_eco.toml,$(REPAIR_DONT_USE) $(ECO_HOLD_MARGIN) $(ECO_SPLIT_WIRE_PS) $(ECO_SPLIT_BUFFER),$(ECO)/round$(1).odb,\
-	  $$(call eco_round_command,$(1),$(if $(2),$(ECO)/round$(2),$(ECO_BASE)/8_hold_fix)) && \
+	$$(call stage,eco-round$(1),$(if $(2),$(ECO)/eco-round$(2).hash,$(ECO_BASE)/hold-fix.hash) $(ECO_SCRIPTS) eco/split_wires.tcl flow/report.tcl $(SDC_FILE) signoff/$(DESIGN)_eco.toml,$(REPAIR_DONT_USE) $(ECO_HOLD_MARGIN) $(ECO_SPLIT_WIRE_PS) $(ECO_SPLIT_BUFFER),$(ECO)/round$(1).odb,\
+	  $$(call repair_round,$(1),$(if $(2),$(ECO)/round$(2),$(ECO_BASE)/8_hold_fix),$(ECO)/round$(1),$(ECO)/logs/eco-round$(1).log,$(eco_round_settings)) && \
 	  $$(call eco_equiv_command,$(1)))
 endef
 

@@ -1,36 +1,12 @@
 # Timing ECO round
 
-# Read both corners
-define_corners slow fast
-foreach lib $::env(LIB_FILES) {
-  read_liberty -corner slow $lib
-  read_liberty -corner fast [string map {_SS_ _FF_} $lib]
-}
-read_db $::env(ECO_START_DB)
-set block [ord::get_db_block]
 set round $::env(ECO_ROUND)
 set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "$::env(BUILD_DIR)/round$round"}]
 set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "setup hold"}]
-
-# Time at the ECO period with the extracted wires
-# The SPEF is read once for each corner, because one read annotates only
-# the first corner and leaves fast-corner hold several ps off. The SDC comes
-# after it, so that each port budget counts from the register that sign-off
-# picks on the extracted tree, and the SPEF is read again because the SDC's
-# loads are timed wrongly until then.
-set ::clock_tree_built 1
-set period [expr {[info exists ::env(ECO_PERIOD_PS)] ? $::env(ECO_PERIOD_PS) : 833.3}]
-set ::env(CORE_PERIOD_PS) $period
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $::env(DONT_USE_CELLS)
-foreach pass {wires loads} {
-  read_spef -corner slow $::env(ECO_START_SPEF)
-  read_spef -corner fast $::env(ECO_START_SPEF)
-  if {$pass eq "wires"} {
-    read_sdc $::env(SDC_FILE)
-    set_propagated_clock [all_clocks]
-  }
-}
+source [file join [file dirname [info script]] timing.tcl]
+read_design $::env(ECO_START_DB)
+annotate $::env(ECO_START_SPEF)
+set block [ord::get_db_block]
 
 proc is_logic_cell {inst} {
   return [expr {[[$inst getMaster] getType] eq "CORE"}]
@@ -38,22 +14,6 @@ proc is_logic_cell {inst} {
 
 proc flavorless {master_name} {
   return [regsub {_ASAP7_75t_(L|SL)$} $master_name {}]
-}
-
-# Report setup in the functional mode at SS and hold at FF
-# Setup holds scan_en and test_mode at 0, as the functional sign-off mode
-# does. Hold is read with both free, so that shift paths count too.
-proc report_timing {label} {
-  global period
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-  set setup_wns [sta::worst_slack -max -corner slow]
-  set setup_tns [sta::total_negative_slack -max -corner slow]
-  set setup_failing [sta::endpoint_violation_count max]
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  set hold_wns [sta::worst_slack -min -corner fast]
-  set hold_failing [sta::endpoint_violation_count min]
-  puts [format "%-22s setup at SS and %s ps WNS %+7.1f ps TNS %9.1f ps (%d endpoints), hold at FF WNS %+6.1f ps (%d endpoints)" \
-    $label $period $setup_wns $setup_tns $setup_failing $hold_wns $hold_failing]
 }
 
 report_timing "Round $round start"
@@ -346,84 +306,11 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# Stop before detailed routing for a quick trial
-# The database is written for the logic checks, and its timing misses the
+# Save the round before detailed routing
+# The router runs in a session of its own (eco/route.tcl), so that a router
+# that stops can start again from this database. The timing misses the
 # wires of the changed nets.
-if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "global"} {
-  write_db $output.global.odb
-  report_timing "Round $round global"
-  puts [format "Round %d: added %d, removed %d, resized %d, moved %d of %d cells; touched %.2f %%, SLVT %.2f %%" \
-    $round $added $removed $resized $moved $placed_cells $touched_pct $slvt_pct]
-  exit
-}
-
-# Route in detail
-# A round that changed nothing skips the router, which takes minutes even
-# for a few nets.
-#
-# The router can stop with DRT-1231 on a pin of a net that the round did not
-# touch (the hold-fix stage of the fourth grid stopped so in its third pass,
-# on a scan-enable pin). Each such net then loses its wires, gets a new
-# global route, and the router starts again, at most three times. The
-# router's messages are copied into a string to find the pins.
-proc route_in_detail {output} {
-  global block
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route \
-        -output_drc $output.drc.rpt \
-        -output_maze $output.maze.log \
-        -droute_end_iter 64 \
-        -verbose 1
-    } message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$message ne "DRT-1231" || ![llength $pins] || $attempt == 3} {
-      error $message
-    }
-    global_route -start_incremental
-    foreach {match pin} $pins {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        utl::error FLW 81 "Detailed routing named an unknown pin $pin."
-      }
-      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-      set net [$iterm getNet]
-      puts "Detailed routing attempt $attempt: no access point at $pin, net [$net getName] loses its wires"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      # Reconnecting a pin marks the net for the incremental global route.
-      $iterm disconnect
-      $iterm connect $net
-    }
-    global_route -end_incremental
-  }
-}
-if {$unrouted > 0} {
-  set_thread_count $::env(NUM_CORES)
-  route_in_detail $output
-}
-check_antennas -report_file $output.antennas.rpt
-
-# Save the round
-write_db $output.odb
-write_def $output.def
-write_verilog $output.v
-
-# Extract and report
-# Extraction drops the router's patches, so the database is written first.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $output.spef
-read_spef -corner slow $output.spef
-read_spef -corner fast $output.spef
-report_timing "Round $round routed"
+write_db $output.global.odb
+report_timing "Round $round global"
 puts [format "Round %d: added %d, removed %d, resized %d, moved %d of %d cells; touched %.2f %%, SLVT %.2f %%" \
   $round $added $removed $resized $moved $placed_cells $touched_pct $slvt_pct]
-source [file join [file dirname [info script]] .. flow report.tcl]
-report_stage "eco_round$round"
