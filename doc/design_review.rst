@@ -263,21 +263,25 @@ port-register skew was 24.9 ps against 41.7 ps, routed setup +41.9 ps at
        reset's buffer chain read 25 ps slower routed than on its global
        route.
      - serious
-     - The hold-fix stage repairs setup at 833.3 ps by size and threshold
-       voltage before hold, so that the base meets the ECO's period
-       (11 cells sized, met on the global route of the changed nets).
-       Routed result not yet run.
-     - route report of the fourth grid's build; ``slack`` of the ECO
-       sign-off run once it runs
+     - The hold-fix stage repairs the base against its own 869.6 ps and
+       leaves 833.3 ps to the ECO rounds, which split the chain's long wires
+       and then size (row 32). A trial round split seven wires and read
+       +5.0 ps at 833.3 ps before routing. Open: no round has been routed.
+     - route report of the fourth grid's build; *Timing ECO to 1.20 GHz*,
+       section Rounds for the fourth grid
    * - 31
      - The hold-fix stage's detailed routing stopped with DRT-1231 (no
        access point) on the scan-enable pin of a register whose row
        neighbours it had not changed.
      - minor
-     - The round takes the wires off the named pin's net, routes it
-       globally again and restarts the router, at most three times. The
-       restart has not run yet.
-     - the hold-fix stage of the fourth grid's next full run
+     - The restart in the same session fired in the next run and failed: the
+       router had lost the routing, routed the block anew and stayed at
+       1,891 violations, and the stage passed all the same. The router now
+       runs in a session of its own from the round's saved database, starts
+       again from it with the named nets unrouted, at most four times, and
+       fails on any router violation (row 33 gives the cause). Open: the
+       fixed stage has not completed a run.
+     - *Power grid trials of the second pass*, section Fourth grid
    * - 32
      - The core reset synchronizer hangs on a register leaf clocked at
        361 ps at SS, while the lane and expansion clock gates that its

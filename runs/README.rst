@@ -251,6 +251,27 @@ included. A dash means the stage was not reached.
      -
      - no short, 0 judged markers
      -
+   * - fourth grid, hold-fix stage against 869.6 ps, in the same build
+       folder (``power-grid.rst``, Fourth grid)
+     - ``5a7a0ff``
+     - hold-fix; the router stopped with DRT-1231, and its restart in the
+       same session ended with 1,891 violations
+     - +15.6 at 869.6 ps (not usable)
+     - 0
+     - +8.1
+     - 0
+     - 1,891 router violations
+     - 56,819 cells
+   * - ECO round 1 trial on the fourth grid's routed base, stopped before
+       detailed routing (``eco.rst``, Rounds for the fourth grid)
+     - ``e203d05``
+     - seven long wires split, repair, global route of 31 nets
+     - +5.0 (estimate, new nets without wires)
+     - 0
+     - +0.4
+     - 0
+     -
+     - 56,305 cells
 
 Records
 -------
@@ -268,7 +289,7 @@ Records
 - ``worst-paths.rst``: the worst setup and hold paths of that sign-off run.
 - ``power-grid.rst``: the diagnosis of the first grid, the three grids
   tried after it, a staggered bump map, and the fourth grid's build to
-  detailed routing with its sign-off IR figure.
+  detailed routing with its sign-off IR figure and its hold-fix stage.
 - ``route-fourth-grid.png``: the fourth grid's routed design, drawn by its
   route-report stage and reduced to 64 colours in the same way as
   ``route.png``.

@@ -106,3 +106,54 @@ at SS and FF pass; the IR aim fails (3.31% and 4.29% against 2.85%).
 The IR miss is the base's grid, frozen for the ECO, at the ECO's higher
 workload power (93.8 mW against 90.8 mW); its cause is in
 ``power-grid.rst``.
+
+Rounds for the fourth grid
+--------------------------
+
+With the fourth grid the base's hold-fix stage repairs setup at 869.6 ps
+only, so the rounds get a real miss set: the routed base reads -27.9 ps
+(TNS -401.7 ps, 33 endpoints) at 833.3 ps on clock-gate enables fed by the
+core reset. The worst path at SS, from the route report's database::
+
+   core_reset_synchronizer.stages[2]$_DFF_P_/CLK     361.3
+   place7421/Y (BUFx5, 28 loads, 47.0 fF)           610.7
+   place7418/A (wire 86.3 ps, slew 266.2 ps)         697.0
+   place7417/Y (BUFx12f, 71 loads, 48.4 fF)          794.7
+   place7416/A (wire 58.2 ps, slew 177.4 ps)         852.8
+   expand.pack_gate.gate_split7/ENA                 1005.6   slack -27.9
+
+Two wires of the reset's buffer chain take 144 ps between them, and each
+leaves its load with a slew that slows the buffer after it by about 25 ps.
+Sizing cannot recover a wire, and the tree, which clocks the synchronizer
+134 ps after the gates, is frozen. A round therefore first splits each wire
+on a failing path that takes over 30 ps from driver to load
+(``eco/split_wires.tcl``): a ``BUFx12f`` halfway along it drives that load
+alone. The repair by threshold voltage and size follows, then hold.
+
+A trial of round 1 on the routed base (before the hold-fix stage), stopped
+before detailed routing, split seven wires::
+
+   Split: place7421/Y to place7418/A, wire 90.0 ps, slew 283.8 ps at the load, buffer at (48.670, 68.310) um
+   Split: place7417/Y to place7416/A, wire 60.3 ps, slew 191.7 ps at the load, buffer at (43.261, 100.980) um
+   Split: place7435/Y to place7422/A, wire 47.9 ps, slew 217.8 ps at the load, buffer at (89.539, 62.910) um
+   Split: place9888/Y to _63649_/A, wire 53.2 ps, slew 166.3 ps at the load, buffer at (40.427, 74.233) um
+   Split: place9262/Y to place9259/A, wire 34.3 ps, slew 120.9 ps at the load, buffer at (16.119, 57.915) um
+   Split: place9262/Y to _65116_/B, wire 36.5 ps, slew 125.5 ps at the load, buffer at (16.113, 64.251) um
+   Split: place7744/Y to place7742/A, wire 44.8 ps, slew 182.3 ps at the load, buffer at (149.776, 60.615) um
+   Round 1 global         setup at SS and 833.3 ps WNS    +5.0 ps TNS       0.0 ps (0 endpoints), hold at FF WNS   +0.4 ps (0 endpoints)
+   Round 1: added 16, removed 0, resized 0, moved 0 of 56305 cells; touched 0.03 %, SLVT 0.54 %
+
+The repair then found no setup miss, and 9 hold cells went in. The +5.0 ps
+is optimistic: the nets that the round added have no wires yet and are
+timed with their pin loads alone, so the routed round decides, and round 2
+sizes what it leaves. A split line gives the larger of the rising and
+falling wire delay, so it can read above the path report's. No cell was moved. Wires into the frozen tree and its clock gates
+are never split (the first trial stopped with RSZ-3017 on a clock gate's
+enable). No round of the fourth grid has been routed yet.
+
+Each round now ends with sign-off's ``equiv`` on its own database
+(``signoff run signoff/fsst_engine_eco.toml -D eco_database=roundN --only
+equiv``, its own ``--out``), and the round fails unless the check passes.
+On the release 1.0 round 1 database it passed (6 of 6 items, 28 s); with a
+database name that does not exist it failed (``files.odb: there is no
+file``, exit 1).

@@ -350,3 +350,49 @@ No short, no judged DRC marker, LVS clean, clock-pin slew 26.0 ps at TT
 the routed design at the base's workload. The hold-fix stage adds about
 530 cells and the ECO revision about 4% more power, so the figures of the
 signed-off databases will differ slightly; they come from the full run.
+
+**Hold-fix stage against the base's period.** The stage now repairs setup
+at 869.6 ps and hold at FF, and leaves 833.3 ps to the ECO rounds
+(``5a7a0ff``). ``make gds NUM_CORES=8`` ran it in the same build folder,
+where every earlier stage kept its database by content hash. The repair
+added 530 hold cells and sized none (``Round 1 start`` read setup +8.4 ps
+at 869.6 ps, hold -7.3 ps on 8 endpoints). Its detailed routing read
+3,034 and 1,893 violations after the first two passes and then stopped in
+the third pass on the same pin as before::
+
+   [ERROR DRT-1231] Pin configuration.config_pattern\[121\]$_SDFFE_PP0P_/SE does not have access point
+   Detailed routing attempt 1: no access point at configuration.config_pattern\[121\]$_SDFFE_PP0P_/SE, net net4400 loses its wires
+
+The cause is now known. That pin's only access point lies at the left end
+of its 1.0 µm M2 shape, while the routed base reaches the shape on M2 at
+its right end (the base's DEF has net4400 on M2 from x = 29.061 to
+29.205 µm at y = 90.765 µm, and the access point is at x = 28.089 µm). A
+router window of the third pass that holds the contact but not the
+access point finds the pin through the existing wire, has no access point
+inside its box, and stops. The restart in the same session then began
+from a router state that had lost the routing (27,797 violations in its
+first pass), routed for 2 h 8 min and stayed at 1,891 violations from its
+eighth pass to its 64th::
+
+   Viol/Layer          M1     M2     V2     M3
+   EOL                  0      4      0      1
+   Metal Spacing      590   1160      0     11
+   Short                0     71      2     35
+   eolKeepOut           0     12      0      5
+
+1,759 of them involve clock nets, most of them the gated clock roots
+(``clknet_0_*``) against the M1 and M2 rails. The stage nevertheless wrote
+its database and passed, since nothing checked the router's count, and the
+timing read setup +15.6 ps at 869.6 ps and hold +8.1 ps. That database is
+not used.
+
+Fixes (``52cc8f4``): the round script ends before detailed routing with the
+round's database saved, and ``eco/route.tcl`` routes it in a session of its
+own. On DRT-1231 that session lists the nets of the named pins and ends
+with exit code 3, and the stage starts the router again from the saved
+database with those nets' wires removed, at most four times. The router
+session fails when the router leaves any violation. A scratch script on
+the routed base, not kept in the repository, found 31,460 nets whose wires
+touch some pin shape more than 0.1 µm from every preferred access point of
+that pin, so taking such nets' wires off before the router is no cure. The
+fixed stage has not yet completed a run.

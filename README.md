@@ -91,25 +91,35 @@ The commits after the tag carry a fourth power grid for the IR miss. The
 floorplan clears the standard-cell rows from the gaps between the macros of
 each row, and the grid script runs each SRAM pin strap on M8 from the row's
 first macro to its last, so an SRAM draws current from the bump sites over
-its neighbours (`runs/power-grid.rst`, section Fourth grid).
+its neighbours (`runs/power-grid.rst`, section Fourth grid). A
+`make signoff NUM_CORES=8` in a clean clone with an empty build folder
+(`cbe227f`) routed it with 0 router violations, and on that routed database
+`signoff run --only` from a scratch copy of the base configuration passes
+`ir`: **2.01% on VDD and 2.45% on VSS** (14.1 and 17.2 mV) against 3%,
+and the own IR aim of 2.85% passes too. `routing`, `drc`, `lvs`,
+`electrical`, `clocks`, `grid`, `macros` and `placement` pass on it as well.
 
-A `make signoff NUM_CORES=8` of the fourth grid in a clean clone with an
-empty build folder (`cbe227f`, continued at `fb610a6` from the hold-fix
-stage) routed the design with 0 router violations. On that routed database,
-before the hold-fix stage, `signoff run --only` from a scratch copy of the
-base configuration passes `ir`: **2.01% on VDD and 2.45% on VSS** (14.1 and
-17.2 mV) against 3%, and the own IR aim of 2.85% passes too; `routing`,
-`drc`, `lvs`, `electrical`, `clocks`, `grid`, `macros` and `placement`
-pass on it as well. The flow's route report reads setup +8.4 ps at
-869.6 ps but -27.9 ps at 833.3 ps on 33 clock-gate enables fed by the core
-reset, and hold misses by up to 17.5 ps, so the hold-fix stage now repairs setup at 833.3 ps as well
-as hold. That stage stopped in its detailed routing with DRT-1231 (a pin
-without an access point, on a net it had not touched); the round script
-now reroutes such a net and restarts the router (`3501915`), which has not
-yet run. So the head of main has a routed but not hold-fixed, not
-signed-off design: the base and ECO sign-off of the fourth grid, its GDS
-and views are still to come, and the IR rows stay in `signoff/pending`
-until then. Release 1.0's figures above come from the tag.
+**The fourth grid is not signed off, and there is no release 1.1.** Its
+routed base reads setup +8.4 ps at 869.6 ps and -27.9 ps at 833.3 ps on 33
+clock-gate enables fed by the core reset. The hold-fix stage now repairs
+the base against 869.6 ps only (`5a7a0ff`), and the ECO rounds split the
+reset chain's long wires before they size (`e203d05`; a trial read +5.0 ps
+at 833.3 ps before routing, `runs/eco.rst`) and prove each round with
+sign-off's `equiv`. The hold-fix stage's router stopped twice with DRT-1231
+on a pin whose routed contact lies away from its only access point; the
+restart in the same session ended with 1,891 router violations, and the
+stage passed regardless. Since `52cc8f4` the router runs in a session of
+its own, starts again from the round's saved database after DRT-1231, and
+fails on any violation; that stage has not completed a run. So the head of
+main has a routed but not hold-fixed design of the fourth grid, no GDS,
+sign-off or views of it, and the IR rows stay in `signoff/pending`.
+Release 1.0's figures above come from the tag.
+
+A review of the fourth grid found the SRAM clock buffers of two symbol
+tables 47 to 48 µm from their pins (83.5 ps of clock-pin slew at TT, which
+sign-off's `clocks` check does not judge on macros) and the lane clock
+gates moved out of the cleared gaps; both are listed in
+`doc/design_review.rst` (rows 32 to 36).
 
 ## Using it
 
@@ -124,7 +134,7 @@ review of the plan is `doc/design_review.rst`.
 | `make cts`, `make global-route`, `make route`, `make gds` | clock tree, global and detailed routing, and GDS |
 | `make route-report` | the routed design's timing with extracted wires, and its picture |
 | `make signoff-base` | every stage to the hold-fix stage and GDS, then `signoff run` on the base and the own checks (scan shift, four-state reset, routed floorplan and SLVT check, port skew, IR aim); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make hold-fix` | the base's setup repair at 833.3 ps and hold repair on the routed database, its routing and extraction |
+| `make hold-fix` | the base's setup repair at 869.6 ps and hold repair on the routed database, its detailed routing in a session of its own, and extraction |
 | `make eco`, `make signoff-eco`, `make views` | the timing ECO rounds, the ECO revision's sign-off and own checks, and the hand-off views of both revisions under `build/views/` |
 | `make signoff` | builds the base, then runs `signoff-base` beside `signoff-eco` (7 sign-off cores each, logs in `build/fsst_engine/logs/`), then `views`; about five hours from an empty build folder at 8 threads, outside CI |
 | `make port-skew` | port-register skew and insertion delay of each clock on the routed database (`PORT_SKEW_DB` names another) |
