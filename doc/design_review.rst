@@ -279,8 +279,11 @@ port-register skew was 24.9 ps against 41.7 ps, routed setup +41.9 ps at
        1,891 violations, and the stage passed all the same. The router now
        runs in a session of its own from the round's saved database, starts
        again from it with the named nets unrouted, at most four times, and
-       fails on any router violation (row 33 gives the cause). Open: the
-       fixed stage has not completed a run.
+       fails on any router violation (row 33 gives the cause). Run from the
+       saved database with net4400 rerouted, the router stopped in its third
+       pass again, on ``ingest.length_gather[19]`` SI. Open: the next
+       revision repairs hold at global route with more margin, or routes
+       the repaired netlist in full from its global routes.
      - *Power grid trials of the second pass*, section Fourth grid
    * - 32
      - The core reset synchronizer hangs on a register leaf clocked at

@@ -262,6 +262,18 @@ included. A dash means the stage was not reached.
      - 0
      - 1,891 router violations
      - 56,819 cells
+   * - fourth grid, hold-fix stage with the router in its own session; the
+       router run by hand with net4400 in its reroute list
+       (``power-grid.rst``, Fourth grid)
+     - ``52cc8f4``
+     - router stopped in its third pass with DRT-1231 on another pin
+       (exit 3)
+     - +8.4 at 869.6 ps (global route)
+     - 0
+     - +10.0 (global route)
+     - 0
+     - 1,893 after two passes
+     - 56,819 cells
    * - ECO round 1 trial on the fourth grid's routed base, stopped before
        detailed routing (``eco.rst``, Rounds for the fourth grid)
      - ``e203d05``

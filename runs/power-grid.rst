@@ -394,5 +394,28 @@ database with those nets' wires removed, at most four times. The router
 session fails when the router leaves any violation. A scratch script on
 the routed base, not kept in the repository, found 31,460 nets whose wires
 touch some pin shape more than 0.1 µm from every preferred access point of
-that pin, so taking such nets' wires off before the router is no cure. The
-fixed stage has not yet completed a run.
+that pin, so taking such nets' wires off before the router is no cure.
+
+**Router restart from the saved database.** The fixed stage (``52cc8f4``)
+wrote the round's database (530 hold cells, hold +10.0 ps at FF on the
+global route) and started its router session. That session was stopped,
+and ``eco/route.tcl`` was run by hand on the same database with net4400 in
+its reroute list, as the stage's second attempt would run it after the
+first attempt's known stop. The net got a new global route, and the
+router read 3,049 and 1,893 violations after two passes, then stopped in
+the third pass 85 minutes in, on another pin::
+
+   [ERROR DRT-1231] Pin ingest.length_gather\[19\]$_SDFFE_PP0P_/SI does not have access point
+   Router stopped: no access point at ingest.length_gather\[19\]$_SDFFE_PP0P_/SI, net _00190_ is routed again in the next attempt
+   exit 3
+
+So the restart works as planned, but each attempt costs about 85 minutes
+and another pin can stop the next one, since the same mechanism affects
+tens of thousands of nets. Routing a repaired, routed database
+incrementally is therefore not a dependable stage for this design. Two
+ways remain and neither has run: repair hold at global route with enough
+margin that the routed base needs no repair (the routed miss was -7.3 ps
+on 8 SRAM write-data pins), or give the repaired netlist a full detailed
+route from its global routes in a fresh session, as the routing stage
+does (about 2.5 hours; every run of the routing stage ended with 0
+violations).

@@ -110,7 +110,11 @@ on a pin whose routed contact lies away from its only access point; the
 restart in the same session ended with 1,891 router violations, and the
 stage passed regardless. Since `52cc8f4` the router runs in a session of
 its own, starts again from the round's saved database after DRT-1231, and
-fails on any violation; that stage has not completed a run. So the head of
+fails on any violation. Started again that way with the first pin's net
+rerouted, the router stopped in its third pass on another pin, so an
+incremental route of the repaired base is not dependable here; the next
+step is hold repair at global route with more margin, or a full route of
+the repaired netlist (`runs/power-grid.rst`, Fourth grid). So the head of
 main has a routed but not hold-fixed design of the fourth grid, no GDS,
 sign-off or views of it, and the IR rows stay in `signoff/pending`.
 Release 1.0's figures above come from the tag.
