@@ -122,8 +122,7 @@ route-report: route
 # repair here; a stage that changes no cell skips the router. The stage
 # repairs hold at FF with no margin, so that it adds cells only where
 # sign-off would miss: with a 10 ps margin it put 202 hold cells on a routed
-# base that held by +1.3 ps, and their incremental routing is the slow and
-# fragile part of the stage (runs/power-grid.rst). It repairs setup at SS
+# base that held by +1.3 ps (runs/power-grid.rst). It repairs setup at SS
 # against the base's own period, routes the changed nets and extracts. Setup at 833.3 ps is left to the ECO
 # rounds. The flow's routed timing equals sign-off's (runs/flow-vs-signoff.rst),
 # so the round's 3 ps setup margin covers only the global-route estimate of
@@ -137,13 +136,16 @@ hold-fix: route-report
 	  $(call repair_round,1,$(BUILD)/7_route,$(BUILD)/8_hold_fix,$(BUILD)/logs/hold-fix.log,\
 	    ECO_REPAIR="$(HOLD_FIX_REPAIR)" ECO_PERIOD_PS=$(HOLD_FIX_PERIOD_PS) ECO_HOLD_MARGIN=$(HOLD_FIX_HOLD_MARGIN)))
 
-# Run a repair round on a routed database, then route it
-# The router runs in a session of its own from the round's database. When
-# it stops with DRT-1231, the session names the nets to route again and
-# ends with exit code 3, and the router starts again, at most four times.
+# Run a repair round on a routed database, then route and extract it
+# The router runs in a session of its own from the round's database, with
+# every routed net held as fixed shapes, so that it routes only the nets
+# that the round changed (eco/route.tcl). When it stops with DRT-1231, the
+# session names the nets to route again and ends with exit code 3, and the
+# router starts again, at most four times. A third session extracts and
+# times the routed round (eco/extract.tcl).
 # Arguments: round, start database and SPEF without suffix, output without
 # suffix, log, settings
-ECO_SCRIPTS := eco/round.tcl eco/route.tcl eco/timing.tcl
+ECO_SCRIPTS := eco/round.tcl eco/route.tcl eco/extract.tcl eco/timing.tcl
 
 repair_round = { $(STAGE_ENV) $(5) ECO_ROUND=$(1) ECO_START_DB=$(2).odb ECO_START_SPEF=$(2).spef ECO_OUTPUT=$(3) \
     $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) eco/round.tcl 2>&1 | tee $(4) && \
@@ -153,7 +155,9 @@ repair_round = { $(STAGE_ENV) $(5) ECO_ROUND=$(1) ECO_START_DB=$(2).odb ECO_STAR
     $(STAGE_ENV) $(5) ECO_ROUND=$(1) ECO_OUTPUT=$(3) \
       $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) eco/route.tcl 2>&1 | tee -a $(4) || status=$$?; \
     [ $$status -eq 3 ] || break; \
-  done && [ $$status -eq 0 ]; }
+  done && [ $$status -eq 0 ] && \
+  $(STAGE_ENV) $(5) ECO_ROUND=$(1) ECO_OUTPUT=$(3) \
+    $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) eco/extract.tcl 2>&1 | tee -a $(4); }
 
 # Stream the GDS with the platform's KLayout set-up
 # The ORFS step reads 6_final.def from its results folder, so the routed DEF

@@ -1,26 +1,25 @@
 # Detailed routing of an ECO round
+#
+# The session reads the round's database alone, with no timing libraries,
+# because holding the routed nets disconnects their pins for the length of
+# the router's run (below). eco/extract.tcl then extracts and times the
+# routed round in a session of its own.
 
 set round $::env(ECO_ROUND)
 set output $::env(ECO_OUTPUT)
-source [file join [file dirname [info script]] timing.tcl]
-read_design $output.global.odb
+read_db $output.global.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(PLATFORM_DIR)/fastroute.tcl
 
 # Route every signal net again, on request
-# By default a round routes only the nets that it changed. The refill of
-# eco/round.tcl puts the fill of unchanged rows back in place
-# (doc/design_review.rst, row 33). The routed wires of about 31,000 nets reach a pin's shape away from its preferred
-# access points, and a router window that holds such a contact but not the
-# access point can stop the router with DRT-1231 on a net that the round
-# never touched; the stage then routes that net again from its global
-# route and starts the router once more. ECO_ROUTE_ALL = 1 instead takes
-# the wires off every signal and clock net and routes the whole block
-# globally and in detail, as the flow's routing stage does. Cells, places,
-# the clock tree's cells and the power grid stay as they are. A full
-# routing of this block takes about two and a half hours at eight threads.
+# By default a round routes only the nets that it changed, with every other
+# net held as it was routed (below). ECO_ROUTE_ALL = 1 instead takes the
+# wires off every signal and clock net and routes the whole block globally
+# and in detail, as the flow's routing stage does. Cells, places, the clock
+# tree's cells and the power grid stay as they are. A full routing of this
+# block takes about two and a half hours at eight threads.
 set route_all [expr {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)}]
 proc count_unrouted {block} {
   set unrouted 0
@@ -45,11 +44,9 @@ if {$route_all && [count_unrouted $block] > 0} {
 }
 
 # Route the nets of pins without an access point again
-# An earlier attempt of the router may have stopped
-# with DRT-1231 on these pins. The existing route reached each pin's shape
-# away from its only access point, and a router window held that contact
-# but not the access point. Each such net loses its wires and is routed
-# globally again, and the router starts from the round's database once more.
+# An earlier attempt of the router may have stopped with DRT-1231 on these
+# pins. Each such net loses its wires and is routed globally again, and the
+# router starts from the round's database once more.
 set reroute_file $output.reroute
 if {!$route_all && [file exists $reroute_file]} {
   set file [open $reroute_file]
@@ -77,11 +74,103 @@ if {!$route_all && [file exists $reroute_file]} {
 set unrouted [count_unrouted $block]
 puts "Nets without wires before detailed routing: $unrouted"
 
+# Hold every routed net as fixed shapes
+# The detailed router, given a routed database, checks every existing wire
+# again and reroutes wherever it finds a violation: on this block's routed
+# base it found 1,777 metal spacing violations on M1 and M2 in its first
+# pass, with nothing changed, and worked for hours. Here each routed net
+# without a port hands its wires, as shapes, to a special net of its own
+# (eco_held_<id>) that the router treats as fixed, its wire is detached and
+# its guides are kept aside, and its cell pins are disconnected for the
+# router's run, so that they stand as pins of no net. A net with a port
+# keeps the port alone, which the router skips as a net of one pin. The
+# router then routes only the nets without wires and keeps clear of every
+# held shape. Afterwards each held net gets back its pins, its own wire and
+# its guides, and the special nets are destroyed.
+set held {}
+proc hold_routed_nets {block} {
+  global held
+  set shapes 0
+  set guides_kept 0
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    set holder [odb::dbNet_create $block "eco_held_[$net getId]"]
+    if {$holder eq "NULL"} {
+      utl::error FLW 87 "Net eco_held_[$net getId] already exists; net [$net getName] cannot be held."
+    }
+    $holder setSpecial
+    set swire [odb::dbSWire_create $holder ROUTED]
+    set iterator [odb::dbWirePathItr]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          set via [$shape getVia]
+          if {$via eq "NULL"} {
+            set via [$shape getTechVia]
+          }
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] \
+            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+        incr shapes
+      }
+    }
+    $wire detach
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+      odb::dbGuide_destroy $guide
+    }
+    incr guides_kept [llength $guides]
+    set iterms [$net getITerms]
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    lappend held [list $net $wire $holder $guides $iterms]
+  }
+  puts "Held [llength $held] routed nets as $shapes fixed shapes ($guides_kept guides kept aside)"
+}
+
+proc release_held_nets {} {
+  global held
+  foreach entry $held {
+    lassign $entry net wire holder guides iterms
+    odb::dbNet_destroy $holder
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    $wire attach $net
+    foreach guide $guides {
+      lassign $guide layer via_layer x1 y1 x2 y2 congested to_term jumper
+      set new [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+      $new setIsConnectedToTerm $to_term
+      $new setIsJumper $jumper
+    }
+  }
+  puts "Released [llength $held] held nets with their pins, wires and guides"
+  set held {}
+}
+
 # Route in detail
 # A round that changed nothing skips the router. On DRT-1231 the nets of the
 # named pins are added to the reroute list, and the session ends with exit
 # code 3, so that the stage starts it again.
 if {$unrouted > 0} {
+  if {!$route_all} {
+    hold_routed_nets $block
+  }
   set_thread_count $::env(NUM_CORES)
   utl::teeStringBegin
   set failed [catch {
@@ -102,6 +191,7 @@ if {$unrouted > 0} {
     if {$route_all} {
       utl::error FLW 84 "Detailed routing of the whole block stopped with DRT-1231 ($message)."
     }
+    release_held_nets
     set file [open $reroute_file a]
     foreach {match pin} $pins {
       set slash [string last / $pin]
@@ -113,6 +203,7 @@ if {$unrouted > 0} {
     close $file
     exit 3
   }
+  release_held_nets
 
   # Fail on router violations
   set file [open $output.drc.rpt]
@@ -123,18 +214,15 @@ if {$unrouted > 0} {
   }
   puts "Detailed routing ended with no violation"
 }
+
+# Every net of two pins or more has wires again
+set unrouted [count_unrouted $block]
+if {$unrouted > 0} {
+  utl::error FLW 88 "$unrouted nets have no wires after detailed routing."
+}
 check_antennas -report_file $output.antennas.rpt
 
 # Save the round
 write_db $output.odb
 write_def $output.def
 write_verilog $output.v
-
-# Extract and report
-# Extraction drops the router's patches, so the database is written first.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $output.spef
-annotate $output.spef
-report_timing "Round $round routed"
-source [file join [file dirname [info script]] .. flow report.tcl]
-report_stage "eco_round$round"
