@@ -87,7 +87,13 @@ puts "Nets without wires before detailed routing: $unrouted"
 # router then routes only the nets without wires and keeps clear of every
 # held shape. Afterwards each held net gets back its pins, its own wire and
 # its guides, and the special nets are destroyed.
+#
+# A held wire cannot move. When the router ends with a violation against a
+# held net's shapes (a trial round ended with two M2 shorts at new buffers
+# whose pins lay under held M2 wires), that net is routed again in the next
+# attempt (below).
 set held {}
+
 proc hold_routed_nets {block} {
   global held
   set shapes 0
@@ -171,13 +177,17 @@ if {$unrouted > 0} {
   if {!$route_all} {
     hold_routed_nets $block
   }
+  # With the held nets fixed, what the router has not cleared in ten passes
+  # needs a held net routed again (below), not more passes: in the trial
+  # round the last two shorts stood from the fifth pass on.
+  set end_iter [expr {$route_all ? 64 : 10}]
   set_thread_count $::env(NUM_CORES)
   utl::teeStringBegin
   set failed [catch {
     detailed_route \
       -output_drc $output.drc.rpt \
       -output_maze $output.maze.log \
-      -droute_end_iter 64 \
+      -droute_end_iter $end_iter \
       -verbose 1
   } message]
   set log [utl::teeStringEnd]
@@ -203,12 +213,30 @@ if {$unrouted > 0} {
     close $file
     exit 3
   }
-  release_held_nets
-
-  # Fail on router violations
+  # Route the held nets of the last violations again
+  # A violation against a held net's shapes may need that net to move. The
+  # net is added to the reroute list, and the session ends with exit code 3,
+  # so that the stage starts it again with that net routed as well. Once no
+  # held net is left in the violations, any violation fails the stage.
   set file [open $output.drc.rpt]
-  set violations [regexp -all {violation type:} [read $file]]
+  set report [read $file]
   close $file
+  set violations [regexp -all {violation type:} $report]
+  set blocking {}
+  foreach {match id} [regexp -all -inline {eco_held_([0-9]+)} $report] {
+    lappend blocking [[odb::dbNet_getNet $block $id] getName]
+  }
+  set blocking [lsort -unique $blocking]
+  release_held_nets
+  if {$violations > 0 && [llength $blocking] && !$route_all} {
+    set file [open $reroute_file a]
+    foreach name $blocking {
+      puts $file $name
+      puts "Router left a violation against held net $name; it is routed again in the next attempt"
+    }
+    close $file
+    exit 3
+  }
   if {$violations > 0} {
     utl::error FLW 83 "Detailed routing ended with $violations violations ($output.drc.rpt)."
   }
