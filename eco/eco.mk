@@ -22,10 +22,16 @@ $(ECO_TARGETS): private BUILD := $(ECO)
 ECO_HOLD_MARGIN := 0
 
 # Wire splits of the ECO rounds
-# A wire on a failing path that takes over 30 ps from its driver to a load
-# gets a buffer halfway along it. The rounds start from the base's routed
-# reset release, whose two longest wires take 86 and 58 ps at SS.
-ECO_SPLIT_WIRE_PS := 30
+# Set ECO_SPLIT_WIRE_PS to give a wire on a failing path that takes longer
+# than that from its driver to a load a buffer halfway along it
+# (eco/split_wires.tcl). The rounds leave it empty: on the last build's
+# base a round that split 25 wires read +5.4 ps at 833.3 ps on its global
+# estimate and -28.4 ps routed, worse than its start (-24.2 ps), since a
+# weak driver then loads a large buffer and the split nets were timed
+# without wires when the round repaired setup; the same round without
+# splits, by threshold voltage and size alone, read -5.7 ps routed
+# (runs/eco.rst, section Routing a round with the routed nets held).
+ECO_SPLIT_WIRE_PS :=
 ECO_SPLIT_BUFFER  := BUFx12f_ASAP7_75t_L
 
 eco_round_settings = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SPLIT_WIRE_PS=$(ECO_SPLIT_WIRE_PS) ECO_SPLIT_BUFFER=$(ECO_SPLIT_BUFFER)

@@ -96,9 +96,10 @@ source $::env(PLATFORM_DIR)/fastroute.tcl
 # of changed nets.
 global_route -start_incremental
 
-# Split long wires on the failing paths
-# The ECO rounds set the limit, and the base's hold-fix stage does not.
-if {[info exists ::env(ECO_SPLIT_WIRE_PS)]} {
+# Split long wires on the failing paths, on request
+# Only a non-empty ECO_SPLIT_WIRE_PS splits; eco/eco.mk says why the rounds
+# leave it empty, and the base's hold-fix stage never sets it.
+if {[info exists ::env(ECO_SPLIT_WIRE_PS)] && $::env(ECO_SPLIT_WIRE_PS) ne ""} {
   source [file join [file dirname [info script]] split_wires.tcl]
   split_long_wires $::env(ECO_SPLIT_WIRE_PS) 50 $::env(ECO_SPLIT_BUFFER)
 }

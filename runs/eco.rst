@@ -185,3 +185,82 @@ That is a weakness of ``eco/split_wires.tcl``, left as it is. The round
 reads -25.0 ps at its start where the route report of the same database
 reads -17.6 ps on 25 endpoints; the two reports were not compared path by
 path. No round of this build has been routed.
+
+Routing a round with the routed nets held
+-----------------------------------------
+
+A routed database read back into the detailed router shows about 1,800
+M1 and M2 spacing violations with nothing changed (``release-1.1.rst``,
+section Router on an unchanged routed database), and the router then
+reworks the whole block at about half an hour a pass. Since ``e9e3942``
+``eco/route.tcl`` holds every routed net for the router's run instead: the
+net's wires become fixed shapes of a special net of its own
+(``eco_held_<id>``), its wire is detached, its guides are set aside and
+its cell pins are disconnected, so that they stand as pins of no net; a
+port keeps its net, which the router skips as a net of one pin. The router
+sees only the nets without wires. Afterwards every held net gets back its
+pins, its own wire object and its guides. Since ``bfa3825``, when the
+router ends with violations that name held nets, those nets go on the
+reroute list and the router starts again with them routed too; in held
+mode it stops after ten passes. The session loads no libraries, and
+``eco/extract.tcl`` extracts and times the round in a session of its own.
+
+Trials at 4 threads, beside the release build's detailed routing, on the
+last build's databases (commit ``acdd848`` and its hold-fix stage at
+``d7b83ef``; scratch copies under ``/var/cache``, not kept):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Nets without wires
+     - Router
+     - Result
+   * - hold-fix stage at ``d7b83ef`` (3 threshold-voltage swaps)
+     - 11
+     - 104, 12, 8, 0 violations; 170 s
+     - clean; setup at 869.6 ps -0.6 ps on 1 endpoint extracted (the
+       routed base read -1.4 ps), hold +1.3 ps
+   * - round 1 with splits, on the database above
+     - 34 (25 splits, 1 swap)
+     - attempt 1: 317, 60, 22, 5, 5, 2, 2, 2, 2, 2 violations, the last two
+       M2 shorts between two split nets and the held nets ``_06314_`` and
+       ``_09832_``; attempt 2 with both routed again: 310, 59, 22, 2, 2, 0
+     - clean, about 10 minutes an attempt; setup at 833.3 ps -28.4 ps
+       (TNS -465.4 ps, 43 endpoints) extracted, against -24.2 ps (42
+       endpoints) at the round's start and +5.4 ps on its global estimate
+   * - round 1 without splits, on the same database
+     - 38 (16 resized: 6 up, 10 threshold voltage; 3 of them undone by
+       legalization)
+     - 354, 30, 15, 2, 2, 0 violations, one attempt
+     - clean; setup at 833.3 ps -5.7 ps (TNS -28.2 ps, 9 endpoints), hold
+       +1.5 ps; global estimate +4.8 ps
+   * - round 2 without splits, on round 1's routed database
+     - 13 (16 resized in all since the start of round 1)
+     - 186, 18, 10, 1, 1, 0 violations, one attempt
+     - clean; setup at 833.3 ps +3.3 ps (0 endpoints), hold +1.5 ps;
+       global estimate +3.4 ps; touched 0.03%, SLVT 0.55%
+
+Also tried and dropped: freeing every net whose M2 or M3 shapes come
+within 0.5 µm of a changed cell. 716 nets lost their wires, pin access
+took 5.5 minutes, and the router grew to 18 GB beside the build's own
+router and was stopped before it finished. FLW-87, which guards the
+holders' names, was seen failing on a database given a net named
+``eco_held_1``.
+
+The routed round with splits came out 4.2 ps worse than its start. Its
+worst path runs from ``place7435`` (``BUFx3``) through the new
+``eco1_split913429`` (``BUFx12f``, 77.0 ps) to ``place7422``: a weak
+driver now loads a large buffer, and the split nets, which had no wires
+when the round repaired setup, were timed with their pin loads alone, so
+the repair saw 13 failing endpoints and resized one cell. The splits'
+gain on the global estimate does not survive routing.
+
+The rounds therefore split no wire (``eco/eco.mk`` leaves
+``ECO_SPLIT_WIRE_PS`` empty; ``eco/split_wires.tcl`` stays for a round that
+sets it). Sizing and threshold voltage on the routed wires, two rounds,
+closed 833.3 ps on the trial database. Each round's own timing at its start
+equals the previous round's extracted figure (-5.7 ps), where the earlier
+trial's -25.0 ps against the route report's -17.6 ps came from the route
+report's second reading of the SDC after the SPEF; those trials did not
+run sign-off's ``equiv``, which the stage runs on each round.
