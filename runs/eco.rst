@@ -259,8 +259,8 @@ gain on the global estimate does not survive routing.
 The rounds therefore split no wire (``eco/eco.mk`` leaves
 ``ECO_SPLIT_WIRE_PS`` empty; ``eco/split_wires.tcl`` stays for a round that
 sets it). Sizing and threshold voltage on the routed wires, two rounds,
-closed 833.3 ps on the trial database. Each round's own timing at its start
-equals the previous round's extracted figure (-5.7 ps), where the earlier
-trial's -25.0 ps against the route report's -17.6 ps came from the route
-report's second reading of the SDC after the SPEF; those trials did not
-run sign-off's ``equiv``, which the stage runs on each round.
+closed 833.3 ps on the trial database. Round 2's own timing at its start
+equals round 1's extracted figure (-5.7 ps); the earlier gap between a
+round's start (-25.0 ps) and the route report (-17.6 ps) was not traced.
+The trials did not run sign-off's ``equiv``, which the stage runs on each
+round.
