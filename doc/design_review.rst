@@ -283,9 +283,10 @@ port-register skew was 24.9 ps against 41.7 ps, routed setup +41.9 ps at
        saved database with net4400 rerouted, the router stopped in its third
        pass again, on ``ingest.length_gather[19]`` SI. Since then hold is
        repaired at global route under a guard (row 37), and the routed base
-       of the next clean build held by +1.3 ps with no miss. Open: any
-       change to a routed database still sends the whole block through the
-       router (row 38).
+       of the next clean build held by +1.3 ps with no miss. Since
+       ``e9e3942`` a round's router holds every routed net as fixed shapes
+       and routes only the nets without wires (row 38), so it needs no
+       access point of an untouched pin; the retry stays as a guard.
      - *Power grid trials of the second pass*, section Fourth grid
    * - 32
      - The core reset synchronizer hangs on a register leaf clocked at
@@ -295,8 +296,9 @@ port-register skew was 24.9 ps against 41.7 ps, routed setup +41.9 ps at
        gates left the cleared gaps for the rows below the length tables, and
        the release's buffer chain doubles back across the west leg.
      - serious
-     - The tree is frozen for the ECO, so the ECO rounds split the chain's
-       long wires and size its buffers. A revision that may change the tree
+     - The tree is frozen for the ECO, so the ECO rounds size the chain's
+       cells and swap their threshold voltage (wire splits were tried and
+       dropped, row 39). A revision that may change the tree
        should give the synchronizer's last stage an early leaf, or register
        the released reset once more beside each unit's gates (the 80 ns
        reset pulse covers one more core cycle).
@@ -384,8 +386,26 @@ port-register skew was 24.9 ps against 41.7 ps, routed setup +41.9 ps at
        pass. Swapping before the incremental global route starts crashed
        OpenROAD (signal 11 in the global router's net callback).
      - minor
-     - Open. The hold-fix stage repairs hold with no margin, so that it
-       adds no hold cell where sign-off would not miss; the swaps' nets are
-       routed. A later revision should keep a swapped cell's wires, since
-       its pins do not change.
-     - hold-fix stage of the clean build at ``d7b83ef``
+     - The router of a routed repair now holds every routed net as fixed
+       shapes of a special net of its own, with its pins disconnected, for
+       the length of its run, and routes only the nets without wires; held
+       nets that its last violations name are routed too in a new attempt
+       (``eco/route.tcl``, ``e9e3942`` and ``bfa3825``). On that stage's
+       database the 11 nets routed clean in 170 s. The swapped cells still
+       lose their wires inside the incremental global route; that costs
+       minutes now and is left as it is.
+     - hold-fix stage of the clean build at ``d7b83ef``; *Timing ECO to
+       1.20 GHz*, section Routing a round with the routed nets held
+   * - 39
+     - An ECO round that split the reset release's long wires read +5.4 ps
+       at 833.3 ps on its global estimate and -28.4 ps routed, 4.2 ps worse
+       than its start: the split nets were timed without wires when the
+       round repaired setup, and a ``BUFx3`` then drove a new ``BUFx12f``
+       (77 ps).
+     - serious
+     - The rounds split no wire and repair by threshold voltage and size on
+       the routed wires alone: in two trial rounds on the same database,
+       -5.7 ps and then +3.3 ps routed. A round that splits should time its
+       new nets with estimated wires before it repairs.
+     - *Timing ECO to 1.20 GHz*, section Routing a round with the routed
+       nets held; ``eco-round1`` and ``eco-round2`` of the release build
