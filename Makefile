@@ -289,5 +289,20 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: both revisions signed off and their views written"
 
+# Apply the release bars to both revisions
+# Sign-off refuses --release together with --record, so the release runs
+# come after the recorded ones of make signoff, side by side, each with its
+# own folder and log. The target fails unless both pass.
+.PHONY: release-check
+release-check:
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_SIDE_JOBS) --release --out $(SIGNOFF_OUT)/release > $(BUILD)/logs/release-base.log 2>&1 & base=$$!; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_SIDE_JOBS) --release --out $(SIGNOFF_OUT)/release-eco > $(BUILD)/logs/release-eco.log 2>&1 & eco=$$!; \
+	wait $$base || failed="$$failed base"; \
+	wait $$eco || failed="$$failed eco"; \
+	for part in base eco; do echo "==== signoff --release, $$part"; tail -n 3 $(BUILD)/logs/release-$$part.log; done; \
+	if [ -n "$$failed" ]; then echo "make release-check: failed:$$failed"; exit 1; fi; \
+	echo "make release-check: both revisions pass the release bars"
+
 include eco/eco.mk
 include flow/views.mk

@@ -150,6 +150,7 @@ review of the plan is `doc/design_review.rst`.
 | `make hold-fix` | the base's setup repair at 869.6 ps and hold repair on the routed database, its detailed routing in a session of its own, and extraction |
 | `make eco`, `make signoff-eco`, `make views` | the timing ECO rounds, the ECO revision's sign-off and own checks, and the hand-off views of both revisions under `build/views/` |
 | `make signoff` | builds the base, then runs `signoff-base` beside `signoff-eco` (7 sign-off cores each, logs in `build/fsst_engine/logs/`), then `views`; 5 h 2 min for release 1.0 from an empty build folder at 8 threads, longer with the fourth grid (`runs/release-1.1.rst`), outside CI |
+| `make release-check` | after `make signoff`: `signoff run --release` on both revisions side by side, each with its own `--out` (sign-off refuses `--release` with `--record`) |
 | `make port-skew` | port-register skew and insertion delay of each clock on the routed database (`PORT_SKEW_DB` names another) |
 
 `build/` may be a link to a folder outside the checkout. Each stage is
