@@ -250,9 +250,9 @@ port-register skew was 24.9 ps against 41.7 ps, routed setup +41.9 ps at
      - Open in release 1.0. A staggered bump map left every SRAM over 10 mV
        on one rail. Fourth grid: the SRAM pin straps on M8 run across each
        macro row, and the gaps between macros hold no rows, so an SRAM draws
-       on its neighbours' sites. Its routed database, before the hold-fix
-       stage, reads 2.01% on VDD and 2.45% on VSS in sign-off's ``ir``
-       check; the signed-off figures wait for the full run.
+       on its neighbours' sites. Closed: the signed-off base of the release
+       build reads 2.011% on VDD and 2.454% on VSS, its ECO database
+       2.085% and 2.542%.
      - ``ir`` of both sign-off runs; ``ir`` on the fourth grid's routed
        database; *Power grid trials of the second pass*, sections
        Staggered bump map and Fourth grid
@@ -265,8 +265,11 @@ port-register skew was 24.9 ps against 41.7 ps, routed setup +41.9 ps at
      - serious
      - The hold-fix stage repairs the base against its own 869.6 ps and
        leaves 833.3 ps to the ECO rounds, which split the chain's long wires
-       and then size (row 32). A trial round split seven wires and read
-       +5.0 ps at 833.3 ps before routing. Open: no round has been routed.
+       and then size (row 32). Closed for timing: in the release build
+       two rounds of sizing and threshold voltage, without splits (row 39),
+       took the routed base from -22.5 ps to +6.1 ps at 833.3 ps, each
+       round proved by ``equiv``; the routed ECO database fails on spacing
+       (row 40).
      - route report of the fourth grid's build; *Timing ECO to 1.20 GHz*,
        section Rounds for the fourth grid
    * - 31
@@ -409,3 +412,19 @@ port-register skew was 24.9 ps against 41.7 ps, routed setup +41.9 ps at
        new nets with estimated wires before it repairs.
      - *Timing ECO to 1.20 GHz*, section Routing a round with the routed
        nets held; ``eco-round1`` and ``eco-round2`` of the release build
+   * - 40
+     - The ECO revision of the release build, whose rounds routed 41 nets
+       with every other net held as fixed shapes, failed sign-off's
+       ``routing`` (75 violations) and ``drc`` (31 markers) on corner
+       spacing, end-of-line and spacing rules, although the router reported
+       0 violations; 74 lie between a rerouted net and an unchanged
+       neighbour.
+     - serious
+     - Open. The router does not judge those rules between its own wires
+       and fixed shapes. The rounds need a second router run in which the
+       changed nets and their near neighbours stay ordinary routes and the
+       rest is held, so that the router checks and repairs them as routes;
+       keeping every net near the changed nets' guides (8,605 nets) was too
+       large and was stopped.
+     - ``routing`` and ``drc`` of the ECO sign-off run of the release
+       build; ``signoff/pending``

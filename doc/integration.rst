@@ -36,7 +36,12 @@ GDS differ.
        clock tree. In release 1.0 the base already met 833.3 ps in
        sign-off's terms (setup +5.9 ps at SS, hold +2.8 ps at FF), so both
        rounds changed no cell and the ECO database equals the base's; only
-       its timing views and constraints are written at 833.3 ps.
+       its timing views and constraints are written at 833.3 ps. In the
+       build after it, with the fourth power grid, the base read -22.5 ps
+       at 833.3 ps on clock-gate enables fed by the core reset, and two
+       rounds resized 19 cells (threshold voltage and size, no cell added
+       or moved) to +6.1 ps; that ECO database is not signed off (section
+       Estimates and open items).
 
 ``clk_reg`` runs at 200 MHz in both. Do not mix the views of the two
 revisions: the ECO's Liberty model only holds for the ECO's netlist and
@@ -218,18 +223,16 @@ drop of 3% on each rail, and the drop in the block adds to the drop in the
 chip's grid above it, so your budget for the chip grid is what is left of
 the chip's limit.
 
-The block does not meet its limit: the sign-off run of the second full pass
-read 3.21% (22.5 mV) on ``VDD`` and 4.17% (29.2 mV) on ``VSS``, both at SRAM
-supply pins. An SRAM with a site of a rail over it drops 2 to 3 mV on that
-rail, one without drops up to 29 mV. A chip grid that puts a bump of each
-rail over every SRAM of the block, or that feeds the M9 straps between the
-sites, lowers the figure; that has not been analysed.
-
-A fourth grid, after release 1.0, runs the SRAM pin straps on M8 across
-each row of macros, with the same supply sites. On its routed database,
-before the hold-fix stage, sign-off's static analysis reads 2.01% on
-``VDD`` and 2.45% on ``VSS``. It is not released: its hold-fix stage,
-sign-off runs and views have not completed.
+Release 1.0's grid did not meet that limit: 3.21% (22.5 mV) on ``VDD`` and
+4.17% (29.2 mV) on ``VSS``, both at SRAM supply pins that had no site of
+that rail over them. The fourth grid, in the floorplan since then, clears
+the standard-cell rows from the gaps between the macros of each macro row
+and runs each SRAM pin strap on M8 from the row's first macro to its last,
+so that an SRAM draws on the sites over its neighbours; the supply sites
+are the ones above. Sign-off's static analysis of the signed-off base reads
+2.011% on ``VDD`` and 2.454% on ``VSS`` at 91.2 mW, and of the ECO database
+2.085% and 2.542% at 94.1 mW. A chip grid that feeds the M9 straps between
+the sites lowers these figures; that has not been analysed.
 
 Views
 -----
@@ -280,12 +283,14 @@ Estimates and open items
   each way in place of 5%, and every figure that passes through an SRAM is
   an estimate. Their power is the Liberty figure plus the specification's
   macro figure, so the IR drop is an estimate too.
-- Neither revision is signed off: both miss the static IR-drop limit of 3%
-  (section Power), and every other sign-off check passes on both.
-- One SRAM write-data pin (``lanes[0].symbol.symbol_table``, ``wd_in[63]``)
-  holds by 2.8 ps at FF, less than the 4 to 6 ps by which a block's hold can
-  read worse in flat timing at the top. Time hold across the block's
-  boundary flat, or allow for it.
+- The base of the fourth grid is signed off at 869.6 ps (SIGNOFF PASS).
+  Its ECO database is not: sign-off's ``routing`` and ``drc`` checks find
+  75 and 31 spacing violations between the nets that the ECO rounds routed
+  again and their neighbours, although its timing closes at 833.3 ps.
+  Until a routed ECO database passes, use the base's views.
+- The worst hold endpoint holds by 1.2 ps at FF, less than the 4 to 6 ps by
+  which a block's hold can read worse in flat timing at the top. Time hold
+  across the block's boundary flat, or allow for it.
 - The abstract is rectangular. It carries no rectilinear outline for the
   notch.
 - The models carry no OCV derate, and both SPEF files hold one extraction.

@@ -334,6 +334,64 @@ included. A dash means the stage was not reached.
      - 0
      -
      - 57,356 cells
+   * - release build (``release-1.1.rst``): global route with repair,
+       hold guard and the second setup repair
+     - ``3d108ec``
+     - global route with repair
+     - met (-70.6 before repair)
+     - 0
+     - met (2,703 hold cells, 4.71%)
+     - 0
+     -
+     - 57,337 cells
+   * - the same build, detailed route and route report
+     - ``3d108ec``
+     - 0 violations after 6 passes (26,265, 4,939, 4,410, 222, 23, 0),
+       8,085 s
+     - -22.5 (+13.8 at 869.6 ps)
+     - -266.4
+     - -0.3 (1 endpoint)
+     -
+     - 0 router violations
+     - 57,337 cells
+   * - the same build, hold-fix stage with the routed nets held
+     - ``f096bcd``
+     - 1 hold cell, 2 nets routed (1, 0 violations), 473 s
+     - +13.8 at 869.6 ps
+     - 0
+     - +1.2
+     -
+     - 0 router violations; sign-off ``routing`` and ``drc`` pass
+     - 57,338 cells
+   * - the same build, base sign-off with ``--record``
+     - ``f096bcd``
+     - SIGNOFF PASS, 28 passed
+     - +13.8 at 869.6 ps
+     - 0
+     - +1.2
+     -
+     - pass
+     - 57,338 cells
+   * - the same build, ECO rounds 1 and 2 (sizing and threshold voltage)
+     - ``f096bcd``
+     - 7 and then 19 cells resized, routed with the other nets held,
+       each round proved by ``equiv``
+     - -5.2 after round 1, +6.1 after round 2
+     - 0
+     - +1.2
+     -
+     - 0 router violations; sign-off ``routing`` 75 and ``drc`` 31
+       violations
+     - 57,338 cells
+   * - the same build, ECO sign-off with ``--record``
+     - ``f096bcd``
+     - SIGNOFF FAIL on ``routing`` and ``drc``, 27 passed
+     - +6.1
+     - 0
+     - +1.2
+     -
+     - fail
+     - 57,338 cells
 
 Records
 -------
@@ -361,8 +419,11 @@ Records
 - ``eco.rst``: the timing ECO rounds and the ECO revision's sign-off.
 - ``release-1.0.rst``: how the release databases were built, and the
   verdicts of both revisions.
-- ``release-1.1.rst``: the clean build towards release 1.1, its steps and
-  stage times, and where it stopped.
+- ``release-1.1.rst``: the two clean builds towards release 1.1, their
+  steps, stage times and verdicts.
+- ``route-release-1.1.png``: the routed base of the release build, drawn by
+  its route-report stage before the hold-fix stage added one hold cell,
+  reduced to 64 colours in the same way as ``route.png``.
 - ``signoff.csv``: the figures of the latest recorded sign-off run, written
   by ``signoff run --record``.
 - ``place.png``: the third placement of the four-lane design.

@@ -482,3 +482,33 @@ the whole block for those 11 nets. The global-route stage now repairs
 setup once more after the hold cells are placed (``5cb30dc``); from the
 same tree database that reads met at 833.3 ps on the global route, so the
 next routed base should need no routed repair at 869.6 ps.
+
+**Signed-off figures.** The release build at ``3d108ec``, with its later
+stages at ``f096bcd`` (``release-1.1.rst``), carried the fourth grid to
+sign-off. Its routed base met 869.6 ps with +13.8 ps and needed one hold
+cell in the hold-fix stage, routed with every other net held
+(``eco.rst``). Sign-off's ``ir`` check, at the sign-off runs' workload
+power, with the supply sites of ``doc/integration.rst``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Power (TT)
+     - ``VDD``
+     - ``VSS``
+     - Verdict
+   * - base, 869.6 ps
+     - 91.2 mW
+     - 2.011%
+     - 2.454%
+     - ``ir`` passes; **SIGNOFF PASS**
+   * - ECO, 833.3 ps
+     - 94.1 mW
+     - 2.085%
+     - 2.542%
+     - ``ir`` passes; the revision fails ``routing`` and ``drc``
+       (``release-1.1.rst``)
+
+Both pass the 3% limit and the 2.85% aim (``tests/power/ir_aim.py`` on
+each run's report). The fourth grid closes the IR miss of release 1.0.

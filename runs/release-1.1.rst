@@ -1,7 +1,7 @@
 Release 1.1 build
 =================
 
-The build for release 1.1 ran in a fresh clone under ``/var/cache`` with
+Each build for release 1.1 ran in a fresh clone under ``/var/cache`` with
 an empty build folder inside the clone, ``NUM_CORES=8`` throughout, and an
 empty environment apart from ``PATH``, ``HOME`` (an empty folder),
 ``FLOW_HOME``, ``PYTHON_EXE`` and ``PDK_ROOT``. The command was
@@ -10,6 +10,126 @@ stopped and resumed in the same folder at a later commit where a stage
 failed or was judged wrong; each resumed run kept every stage whose inputs
 had not changed by its content hash, which the ``stage`` lines of its log
 show (``inputs unchanged, ... kept``).
+
+Release build
+-------------
+
+The release build began at 18:42 UTC at ``3d108ec`` in a fresh clone
+(``/var/cache/fsst/rel4``) with an empty build folder and ran to the
+routed and signed-off base, the ECO rounds and the views in one session.
+Three times during its detailed routing the waiting ``make`` processes
+were stopped (the routing stage's own shell and router ran on) and
+``make signoff`` was started again in the same folder at a later commit,
+so that the later stages ran with the changed ECO scripts: at ``e9e3942``
+(19:19, routed nets held in ECO routing), ``42fe098`` (21:03, rounds
+without wire splits) and ``f096bcd`` (21:27, empty pending list, and
+``SIGNOFF_ARGS="--record --release"``). Each restart kept every stage
+whose inputs had not changed (``inputs unchanged, ... kept`` in its log).
+
+Sign-off refuses ``--release`` with ``--record`` (``SIGNOFF ERROR: CI and
+releases compare figures with the record; write it in a run of your
+own``), so both sign-off runs of ``make signoff`` stopped at once, and the
+own IR aim checks, which read their reports, failed for want of them. The
+recorded runs were then started by hand in the same folder at the same
+commit (``signoff run signoff/NAME.toml -j 7 --record --out
+build/signoff/full`` or ``.../eco``), the IR aim check run again on each
+report, and the release runs came after them (``make release-check``,
+``0217a43``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis, floorplan, power grid, scan, placement, clock tree
+     - 101, 4, 60, 7, 228 and 277 s
+     -
+   * - global route, with repair, hold guard and the second setup repair
+     - 733 s
+     - 833.3 ps met, 869.6 ps met, hold met; 57,337 standard cells,
+       2,703 hold cells (4.71%), 305 SLVT
+   * - detailed route
+     - 8,085 s (2 h 15 min; peak 24.0 GB)
+     - 0 violations after six passes: 26,265, 4,939, 4,410, 222, 23, 0
+   * - route report
+     - 200 s
+     - 869.6 ps +13.8 ps; 833.3 ps -22.5 ps (TNS -266.4 ps, 28
+       endpoints); hold at FF -0.3 ps on 1 endpoint
+   * - hold-fix (869.6 ps, hold margin 0)
+     - 473 s
+     - 1 hold cell; 2 nets routed with every other net held (1, 0
+       violations); 869.6 ps +13.8 ps, hold +1.2 ps
+   * - GDS
+     - 11 s
+     -
+   * - base sign-off, ``--record`` (by hand)
+     - 1,120 s
+     - **SIGNOFF PASS** ``fsst_engine``: 28 passed; setup +13.8 ps at
+       869.6 ps, hold +1.2 ps, IR drop 2.011% (VDD) and 2.454% (VSS)
+   * - base own checks
+     - in ``make signoff-base``
+     - scan shift through all nine chains, four-state reset, routed
+       floorplan and chains (SLVT 305 of 57,338, 0.53%), port skew at SS
+       and FF pass; IR aim passes when run on the report (2.011% and
+       2.454% against 2.85%)
+   * - ECO round 1
+     - 975 s
+     - -22.5 ps to -5.2 ps at 833.3 ps (routed), 7 cells resized
+   * - ECO round 2
+     - 732 s
+     - -5.2 ps to +6.1 ps (routed), 19 cells resized since the base
+   * - ECO GDS
+     - 10 s
+     -
+   * - ECO sign-off, ``--record`` (by hand)
+     - 1,111 s
+     - **SIGNOFF FAIL** ``fsst_engine_eco``: 27 passed, ``routing`` and
+       ``drc`` failed; setup +6.1 ps at 833.3 ps, hold +1.2 ps, IR drop
+       2.085% (VDD) and 2.542% (VSS), touched cells 0.03%, ``frozen``
+       passes
+   * - ECO own checks
+     - in ``make signoff-eco``
+     - scan shift, routed floorplan and chains, port skew pass; IR aim
+       passes when run on the report (2.085% and 2.542%)
+   * - views of both revisions
+     - 146 and 153 s
+     - written, and each compared with its database (PASS)
+
+The ECO revision's ``routing`` check found 75 violations in 9 rules
+(corner spacing on M2 and M3, end-of-line keep-out and spacing on M3 to
+M5, one M4 spacing), and ``drc`` 31 markers in the 77 windows it drew
+(M2.S.6 and M3.S.6 corner-to-corner, M4.S.2 and M5.S.2). The rounds
+routed 41 nets again (their wiring differs between the hold-fix database
+and the ECO's DEF). In 74 of the 75 violations one net is one of those 41
+and the other an unchanged neighbour; in the last, neither. For example::
+
+   Metal Spacing/M4: net9851 and net9887 at 28.735 55.260 um
+   Lef58EolKeepOut/M3: net7200 and net9261 at 16.560 56.891 um
+
+The rounds routed those nets with every other net held as fixed shapes,
+and the router reported 0 violations: it does not judge these rules
+between its own wires and fixed shapes. The base's hold-fix stage,
+routed the same way for two nets, passes both checks.
+
+So the base is signed off and the ECO revision is not, and there is no
+release 1.1. What is left, in order:
+
+- The ECO's router must judge the changed nets against their neighbours
+  as routes. Planned: after the held routing, a second router run in which
+  the changed nets and every routed net within a few tenths of a micron
+  of their wires keep their wires as ordinary routes and everything else
+  is held; the router then finds the violations between them and, from
+  its fourth pass on, reroutes only what they name. A first try that kept
+  every routed net within 0.5 µm of the changed nets' guides as ordinary
+  routes (8,605 nets, on the trial database of round 2) was stopped at
+  40% of the router's first pass, with 778 violations found and 22 GB in
+  use; not kept.
+- Then the ECO rounds again from the signed-off base, the ECO sign-off
+  with ``--record``, and ``make release-check`` for both revisions.
+
+First clean build (stopped)
+---------------------------
 
 .. list-table::
    :header-rows: 1
