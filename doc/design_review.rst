@@ -413,7 +413,7 @@ port-register skew was 24.9 ps against 41.7 ps, routed setup +41.9 ps at
      - *Timing ECO to 1.20 GHz*, section Routing a round with the routed
        nets held; ``eco-round1`` and ``eco-round2`` of the release build
    * - 40
-     - The ECO revision of the release build, whose rounds routed 41 nets
+     - The ECO revision of the release build, whose rounds routed 37 nets
        with every other net held as fixed shapes, failed sign-off's
        ``routing`` (75 violations) and ``drc`` (31 markers) on corner
        spacing, end-of-line and spacing rules, although the router reported

@@ -95,13 +95,18 @@ report, and the release runs came after them (``make release-check``,
    * - views of both revisions
      - 146 and 153 s
      - written, and each compared with its database (PASS)
+   * - ``make release-check`` (``0217a43``, same folder)
+     - 1,149 s
+     - base: **SIGNOFF PASS** ``fsst_engine`` under ``--release``, 29
+       passed (``record`` 17 of 17); the ECO run was stopped after about
+       6 minutes, since the recorded ECO run had already failed
 
 The ECO revision's ``routing`` check found 75 violations in 9 rules
 (corner spacing on M2 and M3, end-of-line keep-out and spacing on M3 to
 M5, one M4 spacing), and ``drc`` 31 markers in the 77 windows it drew
 (M2.S.6 and M3.S.6 corner-to-corner, M4.S.2 and M5.S.2). The rounds
-routed 41 nets again (their wiring differs between the hold-fix database
-and the ECO's DEF). In 74 of the 75 violations one net is one of those 41
+routed 37 nets again (their routing statements differ between the hold-fix database
+and the ECO's DEF). In 74 of the 75 violations one net is one of those 37
 and the other an unchanged neighbour; in the last, neither. For example::
 
    Metal Spacing/M4: net9851 and net9887 at 28.735 55.260 um

@@ -34,13 +34,15 @@ routing ran, with both sign-off runs started by hand at `f096bcd`;
 - **ECO revision, 833.3 ps: SIGNOFF FAIL** on `routing` (75 violations)
   and `drc` (31 markers); its timing closes (+6.1 ps setup, +1.2 ps hold)
   and 27 checks pass. The two ECO rounds resized 19 cells and routed the
-  41 nets they changed with every other net held as fixed shapes; the
+  37 nets they changed with every other net held as fixed shapes; the
   router does not judge corner-spacing and end-of-line rules between its
   own wires and fixed shapes, and 74 of the violations lie between a
   rerouted net and an unchanged neighbour. The two items are listed in
   `signoff/pending`.
-- The `--release` runs (`make release-check`) ran on both revisions; their
-  verdicts are in `runs/release-1.1.rst`.
+- `make release-check` (`0217a43`): the base passes the release bars,
+  **SIGNOFF PASS** with 29 checks (`record` included). The ECO revision's
+  release run was stopped after 6 minutes, since its recorded run had
+  already failed `routing` and `drc`.
 
 Runs: **B** and **E** are the base and ECO sign-off runs with `--record`
 at `f096bcd` (`runs/signoff.csv`); **R** is the route report, **H** the
