@@ -145,7 +145,7 @@ hold-fix: route-report
 # times the routed round (eco/extract.tcl).
 # Arguments: round, start database and SPEF without suffix, output without
 # suffix, log, settings
-ECO_SCRIPTS := eco/round.tcl eco/route.tcl eco/extract.tcl eco/timing.tcl
+ECO_SCRIPTS := eco/round.tcl eco/route.tcl eco/hold.tcl eco/extract.tcl eco/timing.tcl
 
 repair_round = { $(STAGE_ENV) $(5) ECO_ROUND=$(1) ECO_START_DB=$(2).odb ECO_START_SPEF=$(2).spef ECO_OUTPUT=$(3) \
     $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) eco/round.tcl 2>&1 | tee $(4) && \

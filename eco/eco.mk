@@ -10,7 +10,7 @@ ECO_LAST   := $(lastword $(ECO_ROUNDS))
 # The stage macro keeps its hash, log and lock under BUILD, so each ECO
 # target sets BUILD to the ECO folder. The setting is private, so that the
 # base stages it depends on still run in the base folder.
-ECO_TARGETS := $(addprefix eco-round,$(ECO_ROUNDS)) eco eco-gds
+ECO_TARGETS := $(addprefix eco-round,$(ECO_ROUNDS)) eco-check eco eco-gds
 $(ECO_TARGETS): private BUILD := $(ECO)
 
 .PHONY: $(ECO_TARGETS) signoff-eco
@@ -39,26 +39,48 @@ eco_round_settings = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SPLIT_WIRE_PS=$(ECO_
 # Prove a round's netlist equal to the synthesized one
 # Sign-off's equivalence check runs on the round's database before the
 # next round starts, and the round fails unless it passes.
-eco_equiv_command = signoff run signoff/$(DESIGN)_eco.toml -D eco_database=round$(1) --only equiv \
-  -j $(NUM_CORES) --out $(ECO)/equiv-round$(1) 2>&1 | tee $(ECO)/logs/equiv-round$(1).log && \
-  grep -qE "^ *PASS +equiv " $(ECO)/logs/equiv-round$(1).log
+# Argument: the database's name under the ECO folder, without suffix.
+eco_equiv_command = signoff run signoff/$(DESIGN)_eco.toml -D eco_database=$(1) --only equiv \
+  -j $(NUM_CORES) --out $(ECO)/equiv-$(1) 2>&1 | tee $(ECO)/logs/equiv-$(1).log && \
+  grep -qE "^ *PASS +equiv " $(ECO)/logs/equiv-$(1).log
 
 # Round 1 starts from the signed-off base, every later round from the one before
 define eco_round
 eco-round$(1): $(if $(2),eco-round$(2),hold-fix)
 	$$(call stage,eco-round$(1),$(if $(2),$(ECO)/eco-round$(2).hash,$(ECO_BASE)/hold-fix.hash) $(ECO_SCRIPTS) eco/split_wires.tcl flow/report.tcl $(SDC_FILE) signoff/$(DESIGN)_eco.toml,$(REPAIR_DONT_USE) $(ECO_HOLD_MARGIN) $(ECO_SPLIT_WIRE_PS) $(ECO_SPLIT_BUFFER),$(ECO)/round$(1).odb,\
 	  $$(call repair_round,$(1),$(if $(2),$(ECO)/round$(2),$(ECO_BASE)/8_hold_fix),$(ECO)/round$(1),$(ECO)/logs/eco-round$(1).log,$(eco_round_settings)) && \
-	  $$(call eco_equiv_command,$(1)))
+	  $$(call eco_equiv_command,round$(1)))
 endef
 
 # Rounds are numbered from 1 without gaps, so word N of "x 1 2 ..." is the
 # round before N.
 $(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round),$(filter-out x,$(word $(round),x $(ECO_ROUNDS))))))
 
-# Take the last round as the ECO revision
-eco: eco-round$(ECO_LAST)
-	$(call stage,eco,$(ECO)/eco-round$(ECO_LAST).hash,,$(ECO)/7_route.odb,\
-	  for suffix in odb def v spef; do cp $(ECO)/round$(ECO_LAST).$$suffix $(ECO)/7_route.$$suffix || exit 1; done)
+# Check the rounds' rerouted nets against their neighbours as routes
+# The rounds route with every other net held as fixed shapes, and the
+# router does not judge some spacing rules against fixed shapes
+# (eco/route_check.tcl). The nets whose routing differs from the base's are
+# routed once more with their neighbours as ordinary routes; the session
+# starts again, at most four times, when held nets block it. Then the
+# database is extracted and proved equal to the frozen netlist.
+eco-check: eco-round$(ECO_LAST)
+	$(call stage,eco-check,$(ECO)/eco-round$(ECO_LAST).hash eco/route_check.tcl eco/hold.tcl eco/changed_nets.py eco/extract.tcl eco/timing.tcl flow/report.tcl $(SDC_FILE) signoff/$(DESIGN)_eco.toml,,$(ECO)/check.odb,\
+	  python3 eco/changed_nets.py $(ECO_BASE)/8_hold_fix.def $(ECO)/round$(ECO_LAST).def > $(ECO)/check.nets && \
+	  rm -f $(ECO)/check.keep && \
+	  for attempt in 1 2 3 4; do \
+	    status=0; \
+	    $(STAGE_ENV) ECO_CHECK_INPUT=$(ECO)/round$(ECO_LAST) ECO_OUTPUT=$(ECO)/check \
+	      $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) eco/route_check.tcl 2>&1 | tee -a $(ECO)/logs/eco-check.log || status=$$?; \
+	    [ $$status -eq 3 ] || break; \
+	  done && [ $$status -eq 0 ] && \
+	  $(STAGE_ENV) ECO_ROUND=check ECO_OUTPUT=$(ECO)/check \
+	    $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) eco/extract.tcl 2>&1 | tee -a $(ECO)/logs/eco-check.log && \
+	  $(call eco_equiv_command,check))
+
+# Take the checked database as the ECO revision
+eco: eco-check
+	$(call stage,eco,$(ECO)/eco-check.hash,,$(ECO)/7_route.odb,\
+	  for suffix in odb def v spef; do cp $(ECO)/check.$$suffix $(ECO)/7_route.$$suffix || exit 1; done)
 
 # Stream the ECO's GDS as the base's gds target does
 eco-gds: eco

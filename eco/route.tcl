@@ -86,85 +86,35 @@ puts "Nets without wires before detailed routing: $unrouted"
 # keeps the port alone, which the router skips as a net of one pin. The
 # router then routes only the nets without wires and keeps clear of every
 # held shape. Afterwards each held net gets back its pins, its own wire and
-# its guides, and the special nets are destroyed.
+# its guides, and the special nets are destroyed (eco/hold.tcl). The router
+# does not judge every spacing rule between its wires and fixed shapes, so
+# after the last round eco/route_check.tcl routes the rerouted nets once
+# more beside their neighbours as ordinary routes.
 #
 # A held wire cannot move. When the router ends with a violation against a
 # held net's shapes (a trial round ended with two M2 shorts at new buffers
 # whose pins lay under held M2 wires), that net is routed again in the next
 # attempt (below).
+source [file join [file dirname [info script]] hold.tcl]
 set held {}
 
 proc hold_routed_nets {block} {
   global held
   set shapes 0
-  set guides_kept 0
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
   foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
       continue
     }
-    set holder [odb::dbNet_create $block "eco_held_[$net getId]"]
-    if {$holder eq "NULL"} {
-      utl::error FLW 87 "Net eco_held_[$net getId] already exists; net [$net getName] cannot be held."
-    }
-    $holder setSpecial
-    set swire [odb::dbSWire_create $holder ROUTED]
-    set iterator [odb::dbWirePathItr]
-    $iterator begin $wire
-    while {[$iterator getNextPath $path]} {
-      while {[$iterator getNextShape $path_shape]} {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if {[$shape isVia]} {
-          lassign [$shape getViaXY] x y
-          set via [$shape getVia]
-          if {$via eq "NULL"} {
-            set via [$shape getTechVia]
-          }
-          odb::dbSBox_create $swire $via $x $y NONE
-        } else {
-          odb::dbSBox_create $swire [$shape getTechLayer] \
-            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
-        incr shapes
-      }
-    }
-    $wire detach
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-      odb::dbGuide_destroy $guide
-    }
-    incr guides_kept [llength $guides]
-    set iterms [$net getITerms]
-    foreach iterm $iterms {
-      $iterm disconnect
-    }
-    lappend held [list $net $wire $holder $guides $iterms]
+    set boxes [wire_boxes [$net getWire]]
+    incr shapes [llength $boxes]
+    lappend held [hold_net $block $net $boxes]
   }
-  puts "Held [llength $held] routed nets as $shapes fixed shapes ($guides_kept guides kept aside)"
+  puts "Held [llength $held] routed nets as $shapes fixed shapes"
 }
 
 proc release_held_nets {} {
   global held
-  foreach entry $held {
-    lassign $entry net wire holder guides iterms
-    odb::dbNet_destroy $holder
-    foreach iterm $iterms {
-      $iterm connect $net
-    }
-    $wire attach $net
-    foreach guide $guides {
-      lassign $guide layer via_layer x1 y1 x2 y2 congested to_term jumper
-      set new [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
-      $new setIsConnectedToTerm $to_term
-      $new setIsJumper $jumper
-    }
-  }
+  release_nets $held
   puts "Released [llength $held] held nets with their pins, wires and guides"
   set held {}
 }
@@ -222,11 +172,7 @@ if {$unrouted > 0} {
   set report [read $file]
   close $file
   set violations [regexp -all {violation type:} $report]
-  set blocking {}
-  foreach {match id} [regexp -all -inline {eco_held_([0-9]+)} $report] {
-    lappend blocking [[odb::dbNet_getNet $block $id] getName]
-  }
-  set blocking [lsort -unique $blocking]
+  set blocking [held_nets_in_report $block $report]
   release_held_nets
   if {$violations > 0 && [llength $blocking] && !$route_all} {
     set file [open $reroute_file a]
