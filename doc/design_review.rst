@@ -421,10 +421,11 @@ port-register skew was 24.9 ps against 41.7 ps, routed setup +41.9 ps at
        neighbour.
      - serious
      - Open. The router does not judge those rules between its own wires
-       and fixed shapes. The rounds need a second router run in which the
-       changed nets and their near neighbours stay ordinary routes and the
-       rest is held, so that the router checks and repairs them as routes;
-       keeping every net near the changed nets' guides (8,605 nets) was too
-       large and was stopped.
+       and fixed shapes. The ``eco-check`` stage (``848fe97``) routes the
+       rerouted nets once more with their neighbours within 200 nm on the
+       same layer as ordinary routes and the rest held, so that the router
+       checks and repairs them as routes; keeping every net near the
+       changed nets' guides on any layer (8,605 nets) was too large and
+       was stopped. Not yet run in the flow.
      - ``routing`` and ``drc`` of the ECO sign-off run of the release
        build; ``signoff/pending``

@@ -264,3 +264,22 @@ equals round 1's extracted figure (-5.7 ps); the earlier gap between a
 round's start (-25.0 ps) and the route report (-17.6 ps) was not traced.
 The trials did not run sign-off's ``equiv``, which the stage runs on each
 round.
+
+Routed nets checked beside their neighbours
+-------------------------------------------
+
+The release build's ECO revision, whose two rounds routed 37 nets with
+every other net held, failed sign-off's ``routing`` (75 violations) and
+``drc`` (31 markers): corner spacing and end-of-line rules, each between a
+rerouted net and a held neighbour in 74 of the 75, where the router had
+reported none (``release-1.1.rst``). The router does not judge those rules
+between its own wires and fixed shapes. Since ``848fe97`` the
+``eco-check`` stage runs after the last round: ``eco/changed_nets.py``
+lists the nets whose routing statements differ from the base's DEF,
+``eco/route_check.tcl`` keeps them and every routed net with a shape within
+200 nm of theirs on the same metal layer as ordinary routes, holds the
+rest, and runs the router (16 passes at most; held nets that its last
+violations name are kept as routes in the next of at most four attempts);
+the stage then extracts and runs ``equiv``, and the ECO revision is its
+database. The hold and release code is shared with ``eco/route.tcl`` in
+``eco/hold.tcl``.

@@ -121,17 +121,21 @@ So the base is signed off and the ECO revision is not, and there is no
 release 1.1. What is left, in order:
 
 - The ECO's router must judge the changed nets against their neighbours
-  as routes. Planned: after the held routing, a second router run in which
-  the changed nets and every routed net within a few tenths of a micron
-  of their wires keep their wires as ordinary routes and everything else
-  is held; the router then finds the violations between them and, from
-  its fourth pass on, reroutes only what they name. A first try that kept
-  every routed net within 0.5 µm of the changed nets' guides as ordinary
-  routes (8,605 nets, on the trial database of round 2) was stopped at
-  40% of the router's first pass, with 778 violations found and 22 GB in
-  use; not kept.
-- Then the ECO rounds again from the signed-off base, the ECO sign-off
-  with ``--record``, and ``make release-check`` for both revisions.
+  as routes. Since ``848fe97`` the ``eco-check`` stage does that after the
+  last round (``eco/route_check.tcl``): the nets whose routing differs from
+  the base's DEF, and every routed net with a shape within 200 nm of theirs
+  on the same metal layer, keep their wires as ordinary routes, the rest
+  is held, and the router runs; the stage then extracts and runs ``equiv``.
+  On a scratch copy of this build's round 2 database it named 37 nets,
+  kept 7,164 neighbours and held 50,220 nets (result below, if it
+  finished). A first try that kept every routed net within 0.5 µm of the
+  changed nets' guides on any layer (8,605 nets, on the trial database of
+  round 2) was stopped at 40% of the router's first pass, with 778
+  violations found and 22 GB in use.
+- Then ``make signoff`` in the same folder at that commit: eco/hold.tcl is
+  new in the hold-fix stage's inputs, so the hold-fix stage, both rounds,
+  ``eco-check`` and both sign-off runs run again; then ``make
+  release-check`` for both revisions.
 
 First clean build (stopped)
 ---------------------------

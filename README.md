@@ -71,8 +71,10 @@ hold-fix stage and **E1**, **E2** the ECO rounds of the same build.
 | Views: GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC | written, compared with the database | written, compared | `make views` in the same build |
 
 What is left for release 1.1: the ECO's router must judge the changed
-nets against their neighbours as routes (`runs/release-1.1.rst` gives the
-plan), then the ECO rounds, the ECO sign-off and the release runs again.
+nets against their neighbours as routes. The `eco-check` stage
+(`848fe97`, `eco/route_check.tcl`) does that after the last round and was
+run only on a scratch copy (`runs/release-1.1.rst`); `make signoff` in the
+same build folder, then `make release-check`, remain.
 
 Known weak points: the worst hold pin holds by 1.2 ps at FF, less than the
 4 to 6 ps that flat timing at the top can lose; the SRAMs have typical-only
@@ -106,7 +108,7 @@ review of the plan is `doc/design_review.rst`.
 | `make route-report` | the routed design's timing with extracted wires, and its picture |
 | `make signoff-base` | every stage to the hold-fix stage and GDS, then `signoff run` on the base and the own checks (scan shift, four-state reset, routed floorplan and SLVT check, port skew, IR aim); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make hold-fix` | the base's setup repair at 869.6 ps and hold repair on the routed database, its detailed routing in a session of its own, and extraction |
-| `make eco`, `make signoff-eco`, `make views` | the timing ECO rounds, the ECO revision's sign-off and own checks, and the hand-off views of both revisions under `build/views/` |
+| `make eco`, `make signoff-eco`, `make views` | the timing ECO rounds (each routed with the other nets held, `eco/route.tcl`), the check of their rerouted nets beside their neighbours (`eco-check`), the ECO revision's sign-off and own checks, and the hand-off views of both revisions under `build/views/` |
 | `make signoff` | builds the base, then runs `signoff-base` beside `signoff-eco` (7 sign-off cores each, logs in `build/fsst_engine/logs/`), then `views`; 5 h 2 min for release 1.0 from an empty build folder at 8 threads, longer with the fourth grid (`runs/release-1.1.rst`), outside CI |
 | `make release-check` | after `make signoff`: `signoff run --release` on both revisions side by side, each with its own `--out` (sign-off refuses `--release` with `--record`) |
 | `make port-skew` | port-register skew and insertion delay of each clock on the routed database (`PORT_SKEW_DB` names another) |
