@@ -426,6 +426,8 @@ port-register skew was 24.9 ps against 41.7 ps, routed setup +41.9 ps at
        same layer as ordinary routes and the rest held, so that the router
        checks and repairs them as routes; keeping every net near the
        changed nets' guides on any layer (8,605 nets) was too large and
-       was stopped. Not yet run in the flow.
+       was stopped. Not yet run in the flow; on a scratch copy its
+       router's first pass found 1,914 violations, mostly end-of-line on
+       M3 and M4, and was stopped.
      - ``routing`` and ``drc`` of the ECO sign-off run of the release
        build; ``signoff/pending``

@@ -283,3 +283,10 @@ violations name are kept as routes in the next of at most four attempts);
 the stage then extracts and runs ``equiv``, and the ECO revision is its
 database. The hold and release code is shared with ``eco/route.tcl`` in
 ``eco/hold.tcl``.
+
+On a scratch copy of the release build's round 2 database it named 37
+nets, kept 7,164 neighbours as routes and held 50,220 nets. The router's
+first pass (9 min 10 s at 8 threads, 23 GB) found 1,914 violations,
+mostly end-of-line on M3 and M4, and the run was stopped; the stage has
+not yet run in the flow. A held net is given as one rectangle per path
+segment; whether the segment ends then count as line ends was not checked.

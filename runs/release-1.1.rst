@@ -126,9 +126,16 @@ release 1.1. What is left, in order:
   the base's DEF, and every routed net with a shape within 200 nm of theirs
   on the same metal layer, keep their wires as ordinary routes, the rest
   is held, and the router runs; the stage then extracts and runs ``equiv``.
-  On a scratch copy of this build's round 2 database it named 37 nets,
-  kept 7,164 neighbours and held 50,220 nets (result below, if it
-  finished). A first try that kept every routed net within 0.5 µm of the
+  On a scratch copy of this build's round 2 database (8 threads) it named
+  37 nets, kept 7,164 neighbours and held 50,220 nets; the router's first
+  pass took 9 min 10 s at 23 GB and found 1,914 violations, mostly
+  end-of-line (eolKeepOut 927 on M3 and 255 on M4, EOL 259 on M3) and
+  metal spacing on M1 to M4 (372), and the run was stopped there. A held
+  net becomes one rectangle per path segment, so a wire that was one
+  polygon now shows line ends where its segments meet; whether those
+  account for the end-of-line findings was not checked, since the router
+  wrote no report before it was stopped. The stage is in the flow but
+  unproven. FLW-90 was seen failing on an empty net list. A first try that kept every routed net within 0.5 µm of the
   changed nets' guides on any layer (8,605 nets, on the trial database of
   round 2) was stopped at 40% of the router's first pass, with 778
   violations found and 22 GB in use.

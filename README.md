@@ -72,9 +72,11 @@ hold-fix stage and **E1**, **E2** the ECO rounds of the same build.
 
 What is left for release 1.1: the ECO's router must judge the changed
 nets against their neighbours as routes. The `eco-check` stage
-(`848fe97`, `eco/route_check.tcl`) does that after the last round and was
-run only on a scratch copy (`runs/release-1.1.rst`); `make signoff` in the
-same build folder, then `make release-check`, remain.
+(`848fe97`, `eco/route_check.tcl`) does that after the last round, but is
+unproven: on a scratch copy its router's first pass found 1,914
+violations, mostly end-of-line on M3 and M4, and was stopped
+(`runs/release-1.1.rst`). Then `make signoff` in the same build folder and
+`make release-check` remain.
 
 Known weak points: the worst hold pin holds by 1.2 ps at FF, less than the
 4 to 6 ps that flat timing at the top can lose; the SRAMs have typical-only
