@@ -112,6 +112,10 @@ and the other an unchanged neighbour; in the last, neither. For example::
    Metal Spacing/M4: net9851 and net9887 at 28.735 55.260 um
    Lef58EolKeepOut/M3: net7200 and net9261 at 16.560 56.891 um
 
+Neither the DRT-1231 retry nor the retry for held nets named in the
+router's violations fired in the hold-fix stage or either round (their
+logs hold no such line); each routed in one attempt.
+
 The rounds routed those nets with every other net held as fixed shapes,
 and the router reported 0 violations: it does not judge these rules
 between its own wires and fixed shapes. The base's hold-fix stage,
