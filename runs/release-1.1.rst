@@ -136,9 +136,18 @@ release 1.1. What is left, in order:
   end-of-line (eolKeepOut 927 on M3 and 255 on M4, EOL 259 on M3) and
   metal spacing on M1 to M4 (372), and the run was stopped there. A held
   net becomes one rectangle per path segment, so a wire that was one
-  polygon now shows line ends where its segments meet; whether those
-  account for the end-of-line findings was not checked, since the router
-  wrote no report before it was stopped. The stage is in the flow but
+  polygon now shows line ends where its segments meet. A copy of the
+  script run for the first pass alone (``-droute_end_iter 0``, scratch)
+  wrote the router's report: of its 1,914 violations, 1,507 are
+  end-of-line rules between a kept route and a held shape (912
+  eolKeepOut and 254 end-of-line spacing on M3, 237 on M4, 69 on M6),
+  about 300 are M1 and M2 spacing between two kept routes (as on the
+  unchanged routed base read back), and about 90 lie between a rerouted
+  net and a kept neighbour (38 M4 and 25 M3 spacing, end-of-line on M3
+  to M5), the kind that sign-off found. So the held shapes, as given,
+  raise end-of-line findings that the same wires as routes did not; the
+  next step is to hold each net as its merged polygons, or to hold only
+  nets beyond the end-of-line reach. The stage is in the flow but
   unproven. FLW-90 was seen failing on an empty net list. A first try that kept every routed net within 0.5 µm of the
   changed nets' guides on any layer (8,605 nets, on the trial database of
   round 2) was stopped at 40% of the router's first pass, with 778
