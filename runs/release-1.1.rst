@@ -138,13 +138,14 @@ release 1.1. What is left, in order:
   net becomes one rectangle per path segment, so a wire that was one
   polygon now shows line ends where its segments meet. A copy of the
   script run for the first pass alone (``-droute_end_iter 0``, scratch)
-  wrote the router's report: of its 1,914 violations, 1,507 are
+  wrote the router's report: of its 1,914 violations, 1,473 are
   end-of-line rules between a kept route and a held shape (912
-  eolKeepOut and 254 end-of-line spacing on M3, 237 on M4, 69 on M6),
-  about 300 are M1 and M2 spacing between two kept routes (as on the
-  unchanged routed base read back), and about 90 lie between a rerouted
-  net and a kept neighbour (38 M4 and 25 M3 spacing, end-of-line on M3
-  to M5), the kind that sign-off found. So the held shapes, as given,
+  eolKeepOut and 254 end-of-line spacing on M3, 237 on M4, 69 on M6) and
+  24 other rules between the two; 316 lie between two kept routes, 280 of
+  them M1 and M2 spacing (as on the unchanged routed base read back); 91
+  lie between a rerouted net and a kept neighbour (38 M4 and 25 M3
+  spacing, 23 end-of-line), the kind that sign-off found; 10 name one
+  kept route alone. So the held shapes, as given,
   raise end-of-line findings that the same wires as routes did not; the
   next step is to hold each net as its merged polygons, or to hold only
   nets beyond the end-of-line reach. The stage is in the flow but

@@ -74,9 +74,9 @@ What is left for release 1.1: the ECO's router must judge the changed
 nets against their neighbours as routes. The `eco-check` stage
 (`848fe97`, `eco/route_check.tcl`) does that after the last round, but is
 unproven: on a scratch copy its router's first pass found 1,914
-violations, 1,507 of them end-of-line findings between kept routes and the
-held shapes (the held wires given as one rectangle per segment), about 90
-of the kind that sign-off found, and was stopped (`runs/release-1.1.rst`). Then `make signoff` in the same build folder and
+violations, 1,473 of them end-of-line findings between kept routes and the
+held shapes (the held wires given as one rectangle per segment), 91 of the
+kind that sign-off found, and was stopped (`runs/release-1.1.rst`). Then `make signoff` in the same build folder and
 `make release-check` remain.
 
 Known weak points: the worst hold pin holds by 1.2 ps at FF, less than the
