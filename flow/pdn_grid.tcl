@@ -165,6 +165,7 @@ set other_net_spacing [expr {round(1.04 * $dbu)}]
 set own_net_spacing [expr {round(0.1 * $dbu)}]
 set cut_pitch [expr {round(0.097 * $dbu)}]
 set cut_half [expr {round(0.02 * $dbu)}]
+set cut_enclosure [expr {round(0.02 * $dbu)}]
 set via89 [$tech findVia VIA89]
 
 set straps {}
@@ -225,6 +226,13 @@ foreach strap $straps {
       continue
     }
     set y [expr {($my0 + $my1) / 2}]
+
+    # Skip a rail too near the strap's end
+    # pdngen ends some straps short of the core edge, and a cut that
+    # overhangs the end leaves M9 steps shorter than the deck's 40 nm edge.
+    if {$y - $cut_half - $cut_enclosure < $y0 || $y + $cut_half + $cut_enclosure > $y1} {
+      continue
+    }
     foreach {fx0 fx1} [list $wide_x0 [expr {$x0 - $core_clearance}] [expr {$x1 + $core_clearance}] $wide_x1] {
       set fx0 [expr {max($fx0, $mx0)}]
       set fx1 [expr {min($fx1, $mx1)}]
