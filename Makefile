@@ -218,7 +218,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT    := $(BUILD)/../signoff
 SIGNOFF_JOBS   ?= $(NUM_CORES)
 
-.PHONY: ci model bench bench-lanes4 xcheck crossing early port-skew
+.PHONY: ci model bench bench-lanes4 xcheck crossing drc-cases early port-skew
 
 model:
 	python3 model/fsst_model.py
@@ -238,10 +238,14 @@ xcheck:
 crossing:
 	BUILD_DIR=$(BUILD) bash tests/crossing/run.sh
 
+# Run the grid deck on layouts with known faults
+drc-cases:
+	BUILD_DIR=$(BUILD) bash tests/drc/run.sh
+
 early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_1_global_place.odb -j $(NUM_CORES) --out $(SIGNOFF_OUT)/early
 
-ci: model bench xcheck crossing early
+ci: model bench xcheck crossing drc-cases early
 
 # Hold the port registers to the ECO's skew limit at both corners
 PORT_SKEW_DB ?= $(BUILD)/8_hold_fix.odb

@@ -495,3 +495,14 @@ port-register skew was 24.9 ps against 41.7 ps, routed setup +41.9 ps at
        new pass of the flow and is not done.
      - ``electrical`` (``port_buffers``) and ``routing`` of the sign-off runs
        (``runs/mended-rtl-build.rst``)
+   * - 47
+     - Four V8 cuts of the widened M9 straps sat on the bottom rail below a
+       VSS strap that pdngen starts at y = 2.151 um, so each cut's M9 square
+       overhung the strap end by 11 nm and left edges under M9.L.1's 40 nm
+       at (8.71 to 9.04, 2.14) um. Sign-off's ``drc`` check reads a share
+       of the die's windows and did not reach them.
+     - serious
+     - The widening step places no V8 cut within 20 nm of a strap's end.
+       The grid deck checks M8 and M9 on the whole die, gaps at short edges
+       included.
+     - ``drc`` with the grid deck (``own/grid``), ``make drc-cases``

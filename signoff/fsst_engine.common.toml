@@ -61,3 +61,10 @@ workload = "test=workload"
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]"]
 reason = "Registers are 32 bits wide at byte addresses, and the register port ignores address bits 1 and 0."
+
+# Grid rules on the whole die
+# The kit's deck runs on a share of the die's windows and measures gaps by
+# projection. The grid deck checks M8 and M9 everywhere, with gaps at short
+# edges measured in every direction.
+[decks]
+own = ["tests/drc/grid.drc"]
