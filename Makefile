@@ -226,7 +226,7 @@ model:
 	git diff --exit-code --stat -- tests/cases
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults -j $(NUM_CORES) --out $(SIGNOFF_OUT)/bench
 
 # Run every bench run at four lanes, with cases written for that count
 bench-lanes4:

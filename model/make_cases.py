@@ -636,6 +636,7 @@ def resets(rng, words, symbols, encoder):
     case.add_set(model.PatternSet(b"ko", model.MODE_SUBSTRING))
     case.add_set(model.PatternSet(b"ba", model.MODE_PREFIX))
     case.add_set(model.PatternSet(b"e", model.MODE_SUBSTRING))
+    case.add_set(model.PatternSet(b"ba", model.MODE_SUBSTRING))
     table = case.add_table(symbols, 1)
     case.add_probe(table)
     for _ in range(3):
@@ -712,6 +713,27 @@ def bad_input(rng, words, symbols, encoder):
     case.add_page(table, ends, codes, 11, beats=open_segment + offsets[:2] + [over] + offsets[2:])
     unknown = model.Beat(model.KIND_NONE, 0, int.from_bytes(bytes(encoder.random_codes(rng, 16)), "little"))
     case.add_page(table, ends, codes, 12, beats=open_segment + offsets[:2] + [unknown, over] + offsets[2:])
+
+    # Pages of 1024 strings with three offsets beats past the limit, the last
+    # of them carrying ing_last
+    ends, codes = pack([encoder.random_codes(rng, rng.randint(2, 3)) for _ in range(1024)])
+    offsets = model.offsets_beats(ends)
+    offsets[-1] = model.Beat(model.KIND_OFFSETS, 0, offsets[-1].data)
+    for last in (0, 0, 1):
+        data = sum(rng.randrange(len(codes)) << (16 * k) for k in range(8))
+        offsets.append(model.Beat(model.KIND_OFFSETS, last, data))
+    codes_segment = model.codes_beats(codes)
+
+    # Send the extra beats right behind the 128th, between codes beats, as a
+    # pair with the 128th and a codes beat behind, and after the codes segment
+    paired = offsets[:1]
+    for first in range(1, len(offsets), 2):
+        paired += codes_segment[first // 2:first // 2 + 1] + offsets[first:first + 2]
+    paired += codes_segment[len(offsets) // 2:]
+    case.add_page(table, ends, codes, 13, beats=model.interleave(offsets, codes_segment, "offsets_first"))
+    case.add_page(table, ends, codes, 14, beats=model.interleave(offsets, codes_segment))
+    case.add_page(table, ends, codes, 15, beats=paired)
+    case.add_page(table, ends, codes, 16, beats=model.interleave(offsets, codes_segment, "codes_first"))
     return case
 
 

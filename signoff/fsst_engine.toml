@@ -24,3 +24,13 @@ vars = { CORE_PERIOD_PS = "869.6" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Faults that the bench must catch
+# Each is planted in a copy of the project, where the bench check must fail.
+[[fault]]
+patch = "tests/faults/send_needed_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/offsets_limit_taken.patch"
+fails = "bench"

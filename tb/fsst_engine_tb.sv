@@ -1664,6 +1664,38 @@ module fsst_engine_tb;
       wait_idle(10000);
     end
 
+    // Reset while a second commit waits for the first one's transfer
+    // Sets 1 and 3 differ only in PATTERN_CONFIG, so the second commit is
+    // at most one register write behind the first.
+    $display("reset_reg: reset while a second commit waits for the crossing, then a page with no commit");
+    for (int step = 0; step < 32; step++) begin
+      logic [31:0] status;
+      int first_set;
+      int second_set;
+      int first_position;
+      int record;
+      first_set = step % 2 == 0 ? 1 : 3;
+      second_set = step % 4 < 2 ? first_set : 4 - first_set;
+      write_set(first_set);
+      commit(first_set);
+      write_set(second_set);
+      commit(second_set);
+      first_position = commit_count - 2;
+      #(1.25 * step + 0.1 * $urandom_range(9));
+      reg_reset_pulse(80.0, step % 3 == 0);
+
+      // Check the page and the applied generation against the two commits
+      floor_position = first_position;
+      record = page_tail;
+      send_item(first_item(2) + step % 3);
+      wait_idle(10000);
+      #300;
+      read_status(status);
+      if (page_tail <= record || !candidate_generation(record, status[31:24]))
+        fail($sformatf("reset_reg: STATUS %h after a reset %0.2f ns behind two commits, expected applied generation %0d or %0d matching the page's flags",
+                       status, 1.25 * step, commit_generation[first_position], commit_generation[first_position + 1]));
+    end
+
     // Drain the pipeline behind a stalled flag stream, then reset in mid-string
     $display("reset_reg: reset with the pipeline drained in mid-string");
     send_tag(3);
@@ -1880,6 +1912,22 @@ module fsst_engine_tb;
       send_tag(2);
       wait_idle(5000);
       check_errors(ERR_FORMAT, "ERR_FORMAT after a good page");
+      clear_errors();
+      check_errors(0, "after clearing ERR_FORMAT");
+    end
+
+    // Send 131 offsets beats for 1024 strings, each page with a good page right behind
+    for (int tag = 13; tag <= 16; tag++) begin
+      case (tag)
+        13: $display("bad_input: 1024 strings, three offsets beats past the limit behind the 128th");
+        14: $display("bad_input: 1024 strings, three offsets beats past the limit between codes beats");
+        15: $display("bad_input: 1024 strings, 129th offsets beat paired with the 128th, a codes beat behind");
+        default: $display("bad_input: 1024 strings, three offsets beats past the limit after the codes segment");
+      endcase
+      send_tag(tag);
+      send_tag(2);
+      wait_idle(10000);
+      check_errors(ERR_FORMAT, "offsets beats past the limit");
       clear_errors();
       check_errors(0, "after clearing ERR_FORMAT");
     end
