@@ -34,3 +34,10 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/offsets_limit_taken.patch"
 fails = "bench"
+
+# Only at a release, because CI builds no layout
+[[fault]]
+name = "grid_overhang"
+build = "klayout -b -r tests/faults/grid_overhang.py"
+fails = "drc:own/grid/M9.L.1"
+release = true
