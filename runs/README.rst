@@ -431,6 +431,16 @@ included. A dash means the stage was not reached.
      -
      - pass
      - 57,430 cells
+   * - build of the mended grid (``grid-cut-fix.rst``), clean clone at
+       ``7e94891``
+     - ``7e94891``
+     - detailed route, stopped in its third pass
+     - met at global route
+     - 0
+     - met (2,797 hold cells, 4.87%)
+     - 0
+     - 27,137 and 5,676 after the first two passes
+     - 57,424 cells
 
 Records
 -------
@@ -460,6 +470,9 @@ Records
   verdicts of both revisions.
 - ``release-1.1.rst``: the two clean builds towards release 1.1, their
   steps, stage times and verdicts.
+- ``grid-cut-fix.rst``: V8 cuts that overhung an M9 strap end, their
+  fix, the grid deck that checks M8 and M9 on the whole die, and the
+  rebuild that was stopped in detailed routing.
 - ``mended-rtl-build.rst``: the RTL mends and their tests, the clean build
   of the mended RTL, its first sign-off runs, the hold-fix repair and the
   signed-off runs of both revisions.

@@ -21,19 +21,23 @@ the notch at the northeast corner.
 
 ## Status
 
-Both revisions are signed off, from one clean build of the mended RTL
-(`runs/mended-rtl-build.rst`): `make signoff NUM_CORES=8
-SIGNOFF_ARGS=--record` in a fresh clone with an empty build folder, begun
-at `62d2ca9` and resumed in the same folder at `7440d1a`, `5dc50e2` and
-`24e5269`, where the figures below come from. `make release-check` in
-the same folder at `24e5269` passed the release bars on both revisions
-(SIGNOFF PASS under `--release`: 29 checks in the base and 30 in the ECO
-revision, `record` included).
+**At this commit neither revision is signed off.** The layout of the
+current power grid has not been routed: a clean build of `7e94891` was
+stopped in detailed routing, which ran about twice as slowly as before on
+this machine (`runs/grid-cut-fix.rst`). `make signoff` must run again
+from a clean build folder.
 
-- **Base, 869.6 ps: SIGNOFF PASS** (28 checks), and every own check passes.
-- **ECO revision, 833.3 ps: SIGNOFF PASS** (29 checks, `frozen` included).
-  Its rounds swapped 8 cells to SLVT in place and routed no net, so its
-  routing and DRC are the base's.
+The last full build (`runs/mended-rtl-build.rst`, resumed at `24e5269`)
+gave SIGNOFF PASS on both revisions, base (28 checks) and ECO (29 checks),
+and passed the release bars, but its GDS breaks M9.L.1 at four V8 cuts
+that overhang an M9 strap end near (8.7 to 9.0, 2.14) µm. Sign-off's
+`drc` check runs the kit's deck on a share of the die's windows and
+missed them. The grid stage no longer places such cuts (`7e94891`), and
+`drc` now also runs the grid deck (`tests/drc/grid.drc`), which checks M8
+and M9 on the whole die, gaps at short edges included. Only four V8 cuts
+of the grid change, and the rebuild matched that build figure for figure
+up to global route, so the figures below come from that build. They are
+not a sign-off of this commit.
 
 Runs: **B** and **E** are the base and ECO sign-off runs with `--record` at
 `24e5269` (`runs/signoff.csv` holds their figures); **R** is the
@@ -46,7 +50,7 @@ the same build.
 | Hold at FF (and shift) | +0.7 ps | +0.7 ps | B, E |
 | Static IR drop at most 3% per rail | 2.013% VDD, 2.447% VSS | 2.087% VDD, 2.535% VSS | B, E |
 | IR aim 2.85% (own check) | passes | passes | B, E |
-| Routing and DRC | `routing`, `drc`, `lvs` pass | pass | B, E |
+| Routing and DRC | `routing`, `drc`, `lvs` passed; the GDS breaks M9.L.1 at four V8 cuts outside the deck's windows, mended in `7e94891` and not yet rebuilt | the same | B, E |
 | Slew, load, fanout, port buffers | pass after the hold-fix repair (one buffer on a 73-load net, one scan head behind its port buffer) | pass | B, E; H |
 | Touched cells at most 4%, frozen tree, grid, pins, placement | | 0.014% (8 cells swapped to SLVT), `frozen` passes | E |
 | Equivalence of each ECO round | | `equiv` passes on rounds 1 and 2 and the checked database | E1 |
@@ -71,13 +75,26 @@ Each has a test that failed before the mend (`doc/design_review.rst`, rows
 41 to 44). `make bench-lanes4` runs every bench run at `LANES` = 4 (11 of
 11 pass).
 
+The bench also catches two faults at the ports that passed every run
+before: a register domain reset that leaves a waiting configuration send
+pending, and an offsets beat past a page's 128 that is never taken.
+`reset_reg` and `bad_input` have tests for them, and sign-off's `faults`
+check plants both from `tests/faults/` in every `make ci`. At a release it
+also plants an M9 square overhanging a strap end in the GDS, which `drc`
+must report through the grid deck.
+
 Known weak points: the worst hold pin holds by 0.7 ps at FF, less than the
 4 to 6 ps that flat timing at the top can lose; the SRAMs have typical-only
 views, so every SRAM path and the IR figures are estimates; scan stitching
 ties each chain's first SI to its port's net, which the hold-fix stage
 mends by a repair on the routed database rather than in placement
 (`doc/design_review.rst`, row 46); `eco/hold_fix.reroute` names nets of
-this netlist, so another netlist needs its own list. The hand-off is
+this netlist, so another netlist needs its own list; the grid deck
+checks M8 and M9 alone, so M1 to M7 outside the deck's windows rest on
+`routing`, which runs the router's checker with the technology LEF's rules
+on the whole die; no test shows that a 129th offsets beat carrying
+`ing_last` is taken in its first cycle, because a beat held one cycle
+there would still end the page and only move its timing. The hand-off is
 described in `doc/integration.rst`.
 
 ## Release 1.1
@@ -105,7 +122,7 @@ review of the plan is `doc/design_review.rst`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model self-test and cases, `signoff` on the RTL and bench (lock, design, bench, coverage, mutants), the four-state reset check, the status crossing's unit check across resets (`make crossing`), the flow through global placement with the floorplan and scan check, and `signoff --early` on the placed design |
+| `make ci` | the test command: model self-test and cases, `signoff` on the RTL and bench (lock, design, bench, coverage, mutants, and the faults of `tests/faults/` that the bench must catch), the four-state reset check, the status crossing's unit check across resets (`make crossing`), the grid deck on drawn layouts (`make drc-cases`), the flow through global placement with the floorplan and scan check, and `signoff --early` on the placed design |
 | `make bench-lanes4` | every bench run at `LANES` = 4 with Verilator, with cases written for four lanes under `build/` (not in CI) |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/fsst_engine/` |
 | `make cts`, `make global-route`, `make route`, `make gds` | clock tree, global and detailed routing, and GDS |
@@ -113,7 +130,7 @@ review of the plan is `doc/design_review.rst`.
 | `make signoff-base` | every stage to the hold-fix stage and GDS, then `signoff run` on the base and the own checks (scan shift, four-state reset, routed floorplan and SLVT check, port skew, IR aim); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make hold-fix` | the base's repair on the routed database: setup at 869.6 ps, hold, nets over the slew or load limit, and port buffers in front of scan heads; its detailed routing in a session of its own with the other nets held and the neighbours of `eco/hold_fix.reroute` routed again, and extraction |
 | `make eco`, `make signoff-eco`, `make views` | the timing ECO rounds (threshold-voltage swaps in place, `eco/round.tcl` and `eco/swap.tcl`, each proved by `equiv`), `eco-check` (which routes again only nets that the rounds rerouted, none with swaps alone), the ECO revision's sign-off and own checks, and the hand-off views of both revisions under `build/views/` |
-| `make signoff` | builds the base, then runs `signoff-base` beside `signoff-eco` (7 sign-off cores each, logs in `build/fsst_engine/logs/`), then `views`; about 3 h 30 min from an empty build folder at 8 threads, 2 h 7 min of it detailed routing (`runs/mended-rtl-build.rst`), outside CI |
+| `make signoff` | builds the base, then runs `signoff-base` beside `signoff-eco` (7 sign-off cores each, logs in `build/fsst_engine/logs/`), then `views`; about 3 h 30 min from an empty build folder at 8 threads, 2 h 7 min of it detailed routing, on the machine of `runs/mended-rtl-build.rst`; a later machine, with other runs beside it, ran every stage to global route about twice as slowly and took 57 and about 94 minutes for the first two of the router's seven passes (`runs/grid-cut-fix.rst`); outside CI |
 | `make release-check` | after `make signoff`: `signoff run --release` on both revisions side by side, each with its own `--out` (sign-off refuses `--release` with `--record`) |
 | `make port-skew` | port-register skew and insertion delay of each clock on the routed database (`PORT_SKEW_DB` names another) |
 
