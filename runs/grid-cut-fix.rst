@@ -66,7 +66,11 @@ deck. ``make drc-cases`` (in ``ci``) runs it on six drawn layouts.
      - pass on the same 77 windows
 
 Sign-off's faults check plants that square at a release
-(``release = true``), since CI builds no layout.
+(``release = true``), since CI builds no layout. A release can't be run
+with ``--only``, so the entry was run once with its release flag off, in a
+scratch configuration on the same GDS: ``faults`` passed in 1,369 s,
+``caught by drc:own/grid/M9.L.1: 2 of 'M9.L.1: edge shorter than 40 nm'
+at (170.75, 2.11) ..., (170.71, 2.11)``.
 
 Rebuild not finished
 --------------------
