@@ -193,6 +193,7 @@ ci-flow: global-place check-bump-sources
 	fi
 	@$(STAGE_ENV) $(OPENROAD) -no_init -no_splash -exit -python tests/floorplan/check_floorplan.py \
 	  $(BUILD)/5_1_global_place.odb $(BUILD)/2_floorplan.odb flow/config.mk $(BUILD)/scan_chains.txt
+	@$(STAGE_ENV) $(OPENROAD) -no_init -no_splash -exit -python tests/floorplan/grid_cuts_cases.py $(BUILD)/3_pdn.odb
 
 # Write the bump feed points of the drop analysis from the power grid
 # ci-flow fails when the committed list differs from the grid's.

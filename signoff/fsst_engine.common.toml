@@ -65,6 +65,7 @@ reason = "Registers are 32 bits wide at byte addresses, and the register port ig
 # Grid rules on the whole die
 # The kit's deck runs on a share of the die's windows and measures gaps by
 # projection. The grid deck checks M8 and M9 everywhere, with gaps at short
-# edges measured in every direction.
+# edges measured in every direction, and the kit's spacing rules between
+# supply shapes of M1 to M7 everywhere.
 [decks]
 own = ["tests/drc/grid.drc"]

@@ -6,6 +6,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import grid_cuts  # noqa: E402
+
 TARGET_UTILIZATION = 48.0
 UTILIZATION_TOLERANCE = 1.0
 NOTCH_WIDTH_SHARE = 0.4
@@ -454,6 +457,14 @@ def check_layers(block, config_path):
     report("no signal wire above M7", not high_wires, f"{len(high_wires)} nets found")
 
 
+def check_grid_cuts(block, dbu):
+    checked, faults = grid_cuts.check(block)
+    detail = f"{checked} landing shapes of VDD and VSS vias, {len(faults)} off their net's metal"
+    for fault in faults[:5]:
+        detail += "\n      " + grid_cuts.describe(fault, dbu)
+    report("grid cuts land on metal of their net", checked > 0 and not faults, detail)
+
+
 def main():
     if len(sys.argv) != 5:
         print("usage: check_floorplan.py PLACED.odb FLOORPLAN.odb config.mk scan_chains.txt")
@@ -476,6 +487,7 @@ def main():
     check_chains(placed, chains_path)
     check_layers(placed, config_path)
     check_slvt(placed)
+    check_grid_cuts(placed, dbu)
 
     if failures:
         print(f"{len(failures)} checks failed: {', '.join(failures)}")
