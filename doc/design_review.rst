@@ -505,4 +505,21 @@ port-register skew was 24.9 ps against 41.7 ps, routed setup +41.9 ps at
      - The widening step places no V8 cut within 20 nm of a strap's end.
        The grid deck checks M8 and M9 on the whole die, gaps at short edges
        included.
-     - ``drc`` with the grid deck (``own/grid``), ``make drc-cases``
+     - ``drc`` with the grid deck (``own/grid``), ``make drc-cases``, and
+       the grid cut check of ``check_floorplan.py`` with its planted cases
+   * - 48
+     - Spacing between supply shapes of M1 to M7 (the M1 and M2 rails, the
+       pads of the stacks that rise to M9, the SRAM supply pins) was checked
+       only in the kit deck's windows, since sign-off's ``routing`` check
+       leaves spacing between supply wires to ``drc``. No check held a grid
+       cut's metal on the layers below M9 to metal of its net.
+     - moderate
+     - The grid deck finds the supply shapes of M1 to M7 through their cuts
+       from M8 down and applies the kit deck's spacing rules between them on
+       the whole die. ``tests/floorplan/grid_cuts.py`` holds each metal shape
+       of every ``VDD`` and ``VSS`` via to a wire or SRAM pin of its net, or
+       to a stack pad whose shapes nest. Width, area and enclosure of supply
+       shapes outside the windows are not checked by a deck.
+     - ``drc`` with the grid deck (``own/grid``), ``make drc-cases``,
+       ``check_floorplan.py`` (``ci-flow``, ``check-routed``,
+       ``signoff-eco``) and ``grid_cuts_cases.py`` (``ci-flow``)

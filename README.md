@@ -89,10 +89,13 @@ views, so every SRAM path and the IR figures are estimates; scan stitching
 ties each chain's first SI to its port's net, which the hold-fix stage
 mends by a repair on the routed database rather than in placement
 (`doc/design_review.rst`, row 46); `eco/hold_fix.reroute` names nets of
-this netlist, so another netlist needs its own list; the grid deck
-checks M8 and M9 alone, so M1 to M7 outside the deck's windows rest on
+this netlist, so another netlist needs its own list; outside the kit
+deck's windows, supply shapes of M1 to M7 are checked for spacing to each
+other by the grid deck (the kit's spacing rules) and for landing on their
+net's metal by `tests/floorplan/grid_cuts.py`, but no deck checks their
+width, area or via enclosure there, and signal wires there rest on
 `routing`, which runs the router's checker with the technology LEF's rules
-on the whole die; no test shows that a 129th offsets beat carrying
+on the whole die, supply shapes included as fixed wires; no test shows that a 129th offsets beat carrying
 `ing_last` is taken in its first cycle, because a beat held one cycle
 there would still end the page and only move its timing. The hand-off is
 described in `doc/integration.rst`.
