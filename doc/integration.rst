@@ -278,12 +278,15 @@ Estimates and open items
   each way in place of 5%, and every figure that passes through an SRAM is
   an estimate. Their power is the Liberty figure plus the specification's
   macro figure, so the IR drop is an estimate too.
-- Neither revision of the current power grid is signed off. The views of
-  the build at ``24e5269`` passed sign-off (the base at 869.6 ps and the
-  ECO database at 833.3 ps), but their GDS breaks M9.L.1 at four V8 cuts
-  near (8.7 to 9.0, 2.14) µm. The grid at ``7e94891`` no longer places
-  them, and its layout has not yet been routed and signed off
-  (``runs/grid-cut-fix.rst``).
+- Neither revision of the current power grid is signed off, and no views
+  of it have been written. The views of the build at ``24e5269`` passed
+  sign-off (the base at 869.6 ps and the ECO database at 833.3 ps), but
+  their GDS breaks M9.L.1 at four V8 cuts near (8.7 to 9.0, 2.14) µm, so
+  they are not for use. The grid at ``7e94891`` no longer places them;
+  its layout has not yet been routed to the end (``runs/grid-rebuild.rst``).
+- Outside the kit deck's windows, the supply shapes of M1 to M7 are
+  checked for spacing to each other and for landing on their net's metal,
+  but not for width, area or via enclosure.
 - The worst hold endpoint holds by 0.7 ps at FF, less than the 4 to 6 ps by
   which a block's hold can read worse in flat timing at the top. Time hold
   across the block's boundary flat, or allow for it.

@@ -441,6 +441,16 @@ included. A dash means the stage was not reached.
      - 0
      - 27,137 and 5,676 after the first two passes
      - 57,424 cells
+   * - build of the mended grid for sign-off (``grid-rebuild.rst``), clean
+       clone of ``758856e`` moved to ``71e88d6`` (checks and documents only)
+     - ``71e88d6``
+     - detailed route, stopped in its fourth pass
+     - met at global route
+     - 0
+     - met (2,797 hold cells, 4.87%)
+     - 0
+     - 27,137, 5,676 and 4,678 after the first three passes
+     - 57,424 cells
 
 Records
 -------
@@ -473,6 +483,9 @@ Records
 - ``grid-cut-fix.rst``: V8 cuts that overhung an M9 strap end, their
   fix, the grid deck that checks M8 and M9 on the whole die, and the
   rebuild that was stopped in detailed routing.
+- ``grid-rebuild.rst``: the supply spacing rules of M1 to M7 in the grid
+  deck, the grid cut landing check, and the clean build for sign-off of
+  the mended grid, stopped in detailed routing.
 - ``mended-rtl-build.rst``: the RTL mends and their tests, the clean build
   of the mended RTL, its first sign-off runs, the hold-fix repair and the
   signed-off runs of both revisions.

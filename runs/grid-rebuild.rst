@@ -66,3 +66,40 @@ A clean clone of ``758856e`` was started with ``make signoff NUM_CORES=8
 SIGNOFF_ARGS=--record``, an empty build folder and an empty ``HOME``.
 Before any sign-off step ran, the clone was moved to ``71e88d6``, which
 changes only checks and documents, none of them an input of a stage.
+
+Every stage up to global route matched the builds at ``24e5269`` and
+``7e94891`` figure for figure: 57,424 standard cells, 302 SLVT (0.53%),
+2,797 hold cells (4.87%), setup met at 869.6 ps on the global estimate,
+0 antenna violations. The router's first three passes left 27,137, 5,676
+and 4,678 violations, the same counts as the build at ``24e5269``.
+
++----------------+---------------------+----------------------------------+
+| Stage          | Build at ``24e5269``| This build (``71e88d6``)         |
++================+=====================+==================================+
+| synthesis      | 77 s                | 215 s                            |
++----------------+---------------------+----------------------------------+
+| floorplan,     | 4, 53 and 5 s       | 9, 156 and 13 s                  |
+| grid, scan     |                     |                                  |
++----------------+---------------------+----------------------------------+
+| placement      | 178 s               | 534 s                            |
++----------------+---------------------+----------------------------------+
+| clock tree     | 177 s               | 487 s                            |
++----------------+---------------------+----------------------------------+
+| global route   | 597 s               | 1,421 s                          |
++----------------+---------------------+----------------------------------+
+| detailed route | 7,626 s, 7 passes   | pin access 9 min 22 s; passes 1  |
+|                |                     | to 3: 62 min, 98 min 37 s and    |
+|                |                     | 83 min 55 s; stopped in pass 4   |
++----------------+---------------------+----------------------------------+
+
+The detailed route ran at 8 threads; up to the middle of its first pass
+it shared the machine with the CI run above (4 threads), and during its
+third pass with a scratch ``signoff run --only drc`` (4 threads) on the
+global-routed GDS of ``7e94891``, which passed with the new deck
+(``own/grid: 43 rules ran``, 809 s). Detailed routing alone takes about
+five hours at 8 threads on this machine, and with the 47 minutes of the
+stages before it, more than a working session leaves for it, so the run
+was stopped in its fourth pass and neither revision of the mended grid has
+been routed, streamed or signed off. The stages to global route are kept
+in the build folder and are reused when their inputs are unchanged, so
+``make signoff`` starts from detailed routing when run again there.

@@ -22,10 +22,13 @@ the notch at the northeast corner.
 ## Status
 
 **At this commit neither revision is signed off.** The layout of the
-current power grid has not been routed: a clean build of `7e94891` was
-stopped in detailed routing, which ran about twice as slowly as before on
-this machine (`runs/grid-cut-fix.rst`). `make signoff` must run again
-from a clean build folder.
+current power grid (`7e94891`) has not been routed to the end. A clean
+build of `71e88d6` matched the earlier build through global route and
+the router's first three passes (27,137, 5,676 and 4,678 violations), but
+detailed routing takes about five hours at 8 threads on this machine, and
+it was stopped in its fourth pass (`runs/grid-rebuild.rst`). `make
+signoff` and `make release-check` must run to the end before the block
+can be handed off.
 
 The last full build (`runs/mended-rtl-build.rst`, resumed at `24e5269`)
 gave SIGNOFF PASS on both revisions, base (28 checks) and ECO (29 checks),
@@ -34,9 +37,13 @@ that overhang an M9 strap end near (8.7 to 9.0, 2.14) µm. Sign-off's
 `drc` check runs the kit's deck on a share of the die's windows and
 missed them. The grid stage no longer places such cuts (`7e94891`), and
 `drc` now also runs the grid deck (`tests/drc/grid.drc`), which checks M8
-and M9 on the whole die, gaps at short edges included. Only four V8 cuts
-of the grid change, and the rebuild matched that build figure for figure
-up to global route, so the figures below come from that build. They are
+and M9 on the whole die, gaps at short edges included, and the spacing
+between supply shapes of M1 to M7 on the whole die; the floorplan check
+holds every metal shape of every grid via to metal of its net
+(`tests/floorplan/grid_cuts.py`). Only four V8 cuts
+of the grid change, and the rebuilds matched that build figure for figure
+through global route and the router's first three passes, so the figures
+below come from that build. They are
 not a sign-off of this commit.
 
 Runs: **B** and **E** are the base and ECO sign-off runs with `--record` at
@@ -133,7 +140,7 @@ review of the plan is `doc/design_review.rst`.
 | `make signoff-base` | every stage to the hold-fix stage and GDS, then `signoff run` on the base and the own checks (scan shift, four-state reset, routed floorplan and SLVT check, port skew, IR aim); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make hold-fix` | the base's repair on the routed database: setup at 869.6 ps, hold, nets over the slew or load limit, and port buffers in front of scan heads; its detailed routing in a session of its own with the other nets held and the neighbours of `eco/hold_fix.reroute` routed again, and extraction |
 | `make eco`, `make signoff-eco`, `make views` | the timing ECO rounds (threshold-voltage swaps in place, `eco/round.tcl` and `eco/swap.tcl`, each proved by `equiv`), `eco-check` (which routes again only nets that the rounds rerouted, none with swaps alone), the ECO revision's sign-off and own checks, and the hand-off views of both revisions under `build/views/` |
-| `make signoff` | builds the base, then runs `signoff-base` beside `signoff-eco` (7 sign-off cores each, logs in `build/fsst_engine/logs/`), then `views`; about 3 h 30 min from an empty build folder at 8 threads, 2 h 7 min of it detailed routing, on the machine of `runs/mended-rtl-build.rst`; a later machine, with other runs beside it, ran every stage to global route about twice as slowly and took 57 and about 94 minutes for the first two of the router's seven passes (`runs/grid-cut-fix.rst`); outside CI |
+| `make signoff` | builds the base, then runs `signoff-base` beside `signoff-eco` (7 sign-off cores each, logs in `build/fsst_engine/logs/`), then `views`; about 3 h 30 min from an empty build folder at 8 threads, 2 h 7 min of it detailed routing, on the machine of `runs/mended-rtl-build.rst`; on the present machine the stages to global route take 47 minutes and detailed routing about five hours (its first three passes took 62, 99 and 84 minutes, `runs/grid-rebuild.rst`), so a run there spans more than one working session, and kept stages are reused; outside CI |
 | `make release-check` | after `make signoff`: `signoff run --release` on both revisions side by side, each with its own `--out` (sign-off refuses `--release` with `--record`) |
 | `make port-skew` | port-register skew and insertion delay of each clock on the routed database (`PORT_SKEW_DB` names another) |
 
