@@ -132,7 +132,7 @@ review of the plan is `doc/design_review.rst`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model self-test and cases, `signoff` on the RTL and bench (lock, design, bench, coverage, mutants, and the faults of `tests/faults/` that the bench must catch), the four-state reset check, the status crossing's unit check across resets (`make crossing`), the grid deck on drawn layouts (`make drc-cases`), the flow through global placement with the floorplan and scan check, and `signoff --early` on the placed design |
+| `make ci` | the test command: model self-test and cases, `signoff` on the RTL and bench (lock, design, bench, coverage, mutants, and the faults of `tests/faults/` that the bench must catch), the four-state reset check, the status crossing's unit check across resets (`make crossing`), the grid deck on drawn layouts (`make drc-cases`), the flow through global placement with the floorplan, scan and grid cut check, the grid cut check on planted cuts (`tests/floorplan/grid_cuts_cases.py`), and `signoff --early` on the placed design |
 | `make bench-lanes4` | every bench run at `LANES` = 4 with Verilator, with cases written for four lanes under `build/` (not in CI) |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/fsst_engine/` |
 | `make cts`, `make global-route`, `make route`, `make gds` | clock tree, global and detailed routing, and GDS |
