@@ -100,7 +100,9 @@ this netlist, so another netlist needs its own list; outside the kit
 deck's windows, supply shapes of M1 to M7 are checked for spacing to each
 other by the grid deck (the kit's spacing rules) and for landing on their
 net's metal by `tests/floorplan/grid_cuts.py`, but no deck checks their
-width, area or via enclosure there, and signal wires there rest on
+width, area or via enclosure there, and on M4 to M7 their gaps are measured
+by projection, as the kit's deck does, so a gap between corners there is
+not judged, and signal wires there rest on
 `routing`, which runs the router's checker with the technology LEF's rules
 on the whole die, supply shapes included as fixed wires; no test shows that a 129th offsets beat carrying
 `ing_last` is taken in its first cycle, because a beat held one cycle
